@@ -389,7 +389,23 @@ The core keeps a copy of CONFIG. A write to CONFIG is sent to the core by a requ
 * INJECT_ARM: when the core copy of this bit goes from 0 to 1, injection is armed. The next walker write is made with inverted parity and disarms it. A core copy that goes back to 0 disarms it too. After a core reset with INJECT_ARM at 1 in the ring, the resent configuration arms injection again.
 * COUNT_CLEAR: while the core copy is 1, both error counters are held at 0.
 
-The error counters are 16 bits and saturate. The parity counter adds the number of PARITY results loaded at an edge. The protocol counter adds the number of protocol errors applied at an edge. The ring refreshes its snapshot of the counters and of the STATUS bits continuously through a second handshake, so a read returns values that the core held no more than 12 ``ring_clk`` periods before the read's response.
+The error counters are 16 bits and saturate. The parity counter adds the number of PARITY results loaded at an edge. The protocol counter adds the number of protocol errors applied at an edge. The ring refreshes its snapshot of the counters and of the STATUS bits continuously through a second handshake, so a read returns values that the core held no more than 12 ``ring_clk`` periods before the read's response, with one exception after a ring reset (below).
+
+* While the ring node sees the core's configuration-valid flag low, its snapshot is 0, which is what the core holds in reset. A snapshot taken before a core reset is therefore never returned after it (finding V1).
+* After a ring reset, ERRORS and STATUS read their reset value 0 until the ring node's first snapshot. The node takes that snapshot from a request raised after it left reset, never from one that it already sees then, since that one may have been loaded long before (finding V2). The first snapshot is taken within 8 ``ring_clk`` periods of the first ``ring_clk`` edge at which the ring domain is out of reset (edge *n + 2*, or *n + 3*, when ``ring_rst_n`` rises between edges *n − 1* and *n*).
+
+Snapshot age
+~~~~~~~~~~~~
+
+The bound follows from the handshake. *P* is the ``ring_clk`` period (10 ns) and *c* the ``clk`` period (1.111 ns). A change that crosses into a domain is used by that domain's logic at the latest three of its periods after the change (one period to the first synchronizer stage, one to the second, one to the logic), with a setup window added when the first stage goes metastable.
+
+#. The core loads the holding register and raises the request at one ``clk`` edge *L*. The ring captures at a ``ring_clk`` edge *C* ≤ *L* + 3\ *P* and raises its acknowledgment at the same edge.
+#. The core drops the request by *C* + 3\ *c*, the ring lowers its acknowledgment at an edge by *C* + 4\ *P* (3\ *P* + 3\ *c* rounded up to the edge grid), the core loads the next snapshot by *C* + 4\ *P* + 3\ *c*, and the ring captures it at an edge by *C* + 8\ *P*.
+#. A read's response is loaded from the snapshot held before its edge, so a response at edge *t* ≤ *C* + 8\ *P* returns the values loaded at *L* ≥ *C* − 3\ *P*: at most 11\ *P* old. A count that the core loaded at *L* was held until *L*.
+#. Core reset. The synchronized reset asserts at edge *R₀* and clears the request, the acknowledgment and the configuration-valid flag. The ring sees the flag low and zeroes its snapshot by *R₀* + 3\ *P*. A snapshot loaded at *L* < *R₀* is replaced either by the next capture or by that zeroing; the next load would have come by *C* + 4\ *P* + 3\ *c*, so a response before the zeroing is at most 10\ *P* + 3\ *c* after *L*. In every state of that handshake the ring raises its configuration request at an edge by *R₀* + 4\ *P*, and the core sees it by *R₀* + 4\ *P* + 3\ *c* (43.3 ns), before it leaves reset (the minimum core reset is 50 ns and 45 ``clk`` periods), so the core takes the configuration at its first edge out of reset, *E₀*, and the counters are still 0 at *E₀*. The ring sees the flag high by *E₀* + 3\ *P*; captures before that are dropped, and the first kept capture comes by *E₀* + 3\ *P* + 8\ *P*. A zero read up to then was held by the core at *E₀*: at most 11\ *P* old.
+#. Ring reset. At the first edge out of reset, *X₁*, the ring acknowledges a request that it already sees without capturing it. The core drops the request by *X₁* + 3\ *c*, the ring lowers its acknowledgment at an edge by *X₁* + 4\ *P*, and the core raises a fresh request by *X₁* + 4\ *P* + 3\ *c*, which the ring captures by *X₁* + 8\ *P*.
+
+The bench checks every ERRORS and STATUS read against the values that the core held in the 12 periods before the response, and the reads after a ring reset against this exception.
 
 Scan
 ----

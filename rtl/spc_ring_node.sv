@@ -163,13 +163,32 @@ module spc_ring_node (
     .q   (snapshot_request_seen)
   );
 
+  // While the core's configuration-valid flag is seen low, the core is in
+  // reset or has not yet taken the resent configuration, and the snapshot
+  // holds the core's reset values (0). A capture of an older snapshot that
+  // lands on such an edge is dropped, so no count from before a core reset
+  // survives it (finding V1).
+  //
+  // After a ring reset the node acknowledges, without capturing, a request
+  // that it already sees, since that snapshot may have been loaded long
+  // before the reset ended; the first capture is of a request raised after
+  // the node was seen idle (finding V2).
+  logic snapshot_stale;
+  logic snapshot_capture;
+
+  assign snapshot_capture = snapshot_request_seen & ~snapshot_acknowledge & ~snapshot_stale;
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       snapshot_acknowledge <= 1'b0;
+      snapshot_stale <= 1'b1;
       snapshot <= '0;
     end else begin
       snapshot_acknowledge <= snapshot_request_seen;
-      if (snapshot_request_seen & ~snapshot_acknowledge) begin
+      snapshot_stale <= snapshot_stale & snapshot_request_seen;
+      if (~config_valid_seen) begin
+        snapshot <= '0;
+      end else if (snapshot_capture) begin
         snapshot <= snapshot_data;
       end
     end
