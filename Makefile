@@ -121,6 +121,18 @@ gpl-check: $(BUILD)/3_place_gp.odb
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E "^(FAIL|PASS|note)"; exit $${PIPESTATUS[0]}
 
+# POWER FEED POINTS
+# The feed points in signoff/spc.toml are derived from the floorplan's M9
+# straps by flow/power_sources.tcl; the check compares the two.
+$(BUILD)/power_sources.txt: $(BUILD)/2_floorplan.odb flow/power_sources.tcl
+	CHECK_DATABASE=$< $(OPENROAD) flow/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 \
+	  || { tail -20 $(LOGS)/power_sources.log; exit 1; }
+	grep -E '^(sources|  \[|\]|# V)' $(LOGS)/power_sources.log > $@
+
+.PHONY: check-power-sources
+check-power-sources: $(BUILD)/power_sources.txt
+	python3 scripts/check_power_sources.py signoff/spc.toml $<
+
 early: $(BUILD)/3_place.odb
 	signoff run signoff/spc.toml --early $(BUILD)/3_place.odb
 

@@ -150,8 +150,8 @@ The ``clk`` tree is built to the registers with the bank clock gates taken off i
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and an M8 and M9 mesh. M6 and M8 both run horizontally, so the M7 straps join the mesh to the lower grid, with connections from M6 to M7, M7 to M8 and M8 to M9 at cut pitches that keep the via spacing rules (finding R4). The M7 straps take about a tenth of the M7 tracks. The macros get their own grid over them.
+The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and an M8 and M9 mesh of 1.6 um straps at a pitch of 7.2 um for each rail pair. The sign-off extraction gives M8 and M9 0.4 ohm a square, so the mesh spreads the current from the bumps: at a pitch of 21.6 um the static VDD drop of the first routed layout was 2.25%, 12 to 13 mV of it already within 10 um of a bump. M6 and M8 both run horizontally, so the M7 straps join the mesh to the lower grid, with connections from M6 to M7, M7 to M8 and M8 to M9 at cut pitches that keep the via spacing rules (finding R4). The M7 straps take about a tenth of the M7 tracks. The macros get their own grid over them.
 
 The static drop must stay within 2% on each rail, with 1.8 mW added for each macro. The chip's own drop to the block's pins comes on top of this, so the 2% is the block's share of the chip's budget.
 
-The block is fed only where the chip's bumps land on its M9 straps, not along the whole length of every strap, because a grid fed everywhere shows almost no drop. We assume bumps on a 50 um grid for each rail, with VDD and VSS staggered by 25 um and a VSS bump on the block's lower left corner. Each bump whose 16 um pad lies over the block feeds the M9 strap of its rail under the pad, at up to three points, which gives eight VDD and twelve VSS bumps. The feed points are listed under ``power.sources`` in the sign-off configuration.
+The block is fed only where the chip's bumps land on its M9 straps, not along the whole length of every strap, because a grid fed everywhere shows almost no drop. We assume bumps on a 50 um grid for each rail, with VDD and VSS staggered by 25 um and a VSS bump on the block's lower left corner. Each bump whose 16 um pad lies over the block feeds every M9 strap of its rail whose centre line lies under the pad, at up to three points spread over the part of the pad on the strap; eight VDD and twelve VSS bumps lie over the block. The feed points are listed under ``power.sources`` in the sign-off configuration, generated from the floorplan's straps by flow/power_sources.tcl, and ``make check-power-sources`` compares the two.

@@ -184,9 +184,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

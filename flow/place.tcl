@@ -5,7 +5,7 @@ set_dont_use $repair_dont_use
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 

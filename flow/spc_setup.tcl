@@ -73,13 +73,25 @@ set m5_pitch 5.4
 set m6_pitch 5.4
 set m7_pitch 12.8
 set m7_width 0.544
-set mesh_pitch 21.6
+# The M8 and M9 mesh is the supply's spreading layer between the bumps: at
+# 21.6 um the static VDD drop reached 2.25%, most of it along the straps
+# within 20 um of a bump. At 7.2 um each rail has three times the straps.
+set mesh_pitch 7.2
 set mesh_width 1.6
 
 # ROUTING
 set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
+
+# REPAIR MARGINS
+# Slew and capacitance repair aim 10% under the library limits, since the
+# extracted wires of long nets came out a few percent over the estimates.
+# Hold is repaired 20 ps past zero: the routed block lost about 9 ps of hold
+# between the global-route estimate and extraction.
+set slew_margin 10
+set cap_margin 10
+set hold_margin 20
 
 # PLACEMENT
 set place_density 0.62

@@ -34,6 +34,7 @@ step "signoff function" signoff_verdict signoff run signoff/spc.toml --only lock
 step "flow to global placement" make gpl-check
 step "signoff early" signoff_verdict signoff run signoff/spc.toml --early build/spc/3_place_gp.odb
 step "floorplan and scan targets" make check-floorplan
+step "power feed points on the M9 straps" make check-power-sources
 step "own checks fail on bad input" make check-selftest
 
 for name in "${failures[@]}"; do
