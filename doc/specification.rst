@@ -154,4 +154,4 @@ The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and an M8 and M
 
 The static drop must stay within 2% on each rail, with 1.8 mW added for each macro. The chip's own drop to the block's pins comes on top of this, so the 2% is the block's share of the chip's budget.
 
-The block is fed only where the chip's bumps land on its M9 straps, not along the whole length of every strap, because a grid fed everywhere shows almost no drop. We assume bumps on a 50 um grid for each rail, with VDD and VSS staggered by 25 um and a VSS bump on the block's lower left corner. Each bump whose 16 um pad lies over the block feeds every M9 strap of its rail whose centre line lies under the pad, at up to three points spread over the part of the pad on the strap; eight VDD and twelve VSS bumps lie over the block. The feed points are listed under ``power.sources`` in the sign-off configuration, generated from the floorplan's straps by flow/power_sources.tcl, and ``make check-power-sources`` compares the two.
+The block is fed only where the chip's bumps land on its M9 straps, not along the whole length of every strap, because a grid fed everywhere shows almost no drop. We assume bumps on a 50 um grid for each rail, with VDD and VSS staggered by 25 um and a VSS bump on the block's lower left corner. Each bump whose 16 um pad lies over the block feeds every M9 strap of its rail whose centre line lies under the pad, at up to three points spread over the part of the pad on the strap; eight VDD and fifteen VSS bumps reach a strap. The feed points are listed under ``power.sources`` in the sign-off configuration, generated from the floorplan's straps by flow/power_sources.tcl, and ``make check-power-sources`` compares the two.
