@@ -14,6 +14,8 @@ package spc_ref_model_pkg;
   localparam real COPY_DELAY_NS = 12 * RING_PERIOD_NS;     // CONFIG write response to core copy
   localparam real RESEND_DELAY_NS = 20 * RING_PERIOD_NS;   // reset release to restored copy, release edges and margin included
   localparam real SNAPSHOT_AGE_NS = 12 * RING_PERIOD_NS;
+  localparam real SNAPSHOT_ZERO_NS = 3 * RING_PERIOD_NS;   // synchronized core reset to the zeroed snapshot
+  localparam int FIRST_SNAPSHOT_EDGES = 8;                 // first ring edge out of reset to the first snapshot
 
   localparam bit [2:0] CODE_PERMIT = 3'd0;
   localparam bit [2:0] CODE_FAULT = 3'd1;
@@ -199,6 +201,7 @@ package spc_ref_model_pkg;
     bit core_in_reset;
     bit core_known;
     int core_fall_edge;
+    real core_zero_ns;                  // edge at which the synchronized core reset last cleared the core
     int core_release_edge;              // first edge with rst_n high after a reset
     int core_out_edge;
     int core_accept_edge;
@@ -210,6 +213,7 @@ package spc_ref_model_pkg;
     int ring_fall_edge;
     int ring_release_edge;
     int ring_accept_edge;
+    int ring_zero_last_edge;            // last response edge that may read the snapshot's reset value
 
     // OUTPUTS
     core_outputs_t core_out;
@@ -236,6 +240,8 @@ package spc_ref_model_pkg;
       core_in_reset = 0;
       ring_in_reset = 0;
       core_fall_edge = -10;
+      core_zero_ns = -1.0e9;
+      ring_zero_last_edge = -10;
       ring_fall_edge = -10;
       core_release_edge = 0;
       ring_release_edge = 0;
@@ -262,7 +268,7 @@ package spc_ref_model_pkg;
       core_out = '0;
       ring_out = '0;
       ring_next = '0;
-      clear_core(0.0);
+      clear_core();
     endfunction
 
     function void stimulus_error(string text);
@@ -296,7 +302,7 @@ package spc_ref_model_pkg;
       return edge_ns > ring_fall_ns && edge_ns < ring_rise_ns;
     endfunction
 
-    function void clear_core(real now_ns);
+    function void clear_core();
       queue.delete();
       write_scheduled = 0;
       head_refusals = 0;
@@ -336,10 +342,18 @@ package spc_ref_model_pkg;
       core_copy = 2'b00;
       armed = 0;
       config_valid = 0;
-      parity_history.change(now_ns, now_ns + 3.0 * clk_period_ns, 0);
-      protocol_history.change(now_ns, now_ns + 3.0 * clk_period_ns, 0);
-      valid_history.change(now_ns, now_ns + 3.0 * clk_period_ns, 0);
-      armed_history.change(now_ns, now_ns + 3.0 * clk_period_ns, 0);
+    endfunction
+
+    // The core holds the values read through the snapshot until the edge at which the
+    // synchronized reset asserts, and their reset values from that edge on. The model does not
+    // follow error events that the core counts at the edges between the fall of rst_n and that
+    // edge, so the stimulus keeps its error events out of them.
+    function void zero_histories(real edge_ns);
+      core_zero_ns = edge_ns;
+      parity_history.change(edge_ns, edge_ns, 0);
+      protocol_history.change(edge_ns, edge_ns, 0);
+      valid_history.change(edge_ns, edge_ns, 0);
+      armed_history.change(edge_ns, edge_ns, 0);
     endfunction
 
     // CONFIGURATION COPY
@@ -453,8 +467,9 @@ package spc_ref_model_pkg;
         if (!core_in_reset) begin
           core_in_reset = 1;
           core_fall_edge = edge_index;
-          clear_core(core_fall_ns);
+          clear_core();
         end
+        if (edge_index == core_fall_edge + synchronizer_edges()) zero_histories(edge_ns);
         // The core runs on until the synchronized reset arrives, so the outputs are left
         // unchecked until then.
         out.known = core_known && edge_index >= core_fall_edge + synchronizer_edges();
@@ -783,6 +798,7 @@ package spc_ref_model_pkg;
         ring_in_reset = 0;
         ring_release_edge = edge_index;
         ring_accept_edge = edge_index + synchronizer_edges() + 1;
+        ring_zero_last_edge = edge_index + synchronizer_edges() + FIRST_SNAPSHOT_EDGES;
       end
 
       nxt.known = ring_known;
@@ -813,18 +829,36 @@ package spc_ref_model_pkg;
     endfunction
 
     // SNAPSHOT CHECK
-    function bit snapshot_ok(bit [1:0] which, bit [31:0] data, real response_ns, output string expected);
-      real start_ns = response_ns - SNAPSHOT_AGE_NS - 2.0 * clk_period_ns;
-      if (which == 2'd1) begin
-        expected = $sformatf("parity{%s } protocol{%s }", parity_history.describe(start_ns, response_ns),
-                             protocol_history.describe(start_ns, response_ns));
-        return parity_history.held(start_ns, response_ns, data[15:0]) &&
-               protocol_history.held(start_ns, response_ns, data[31:16]);
+    // A read of ERRORS or STATUS returns values that the core held in the 12 ring periods before
+    // the response. The ring sees the configuration-valid flag fall and zeroes its snapshot within
+    // 3 ring periods of the edge at which the synchronized core reset asserts, so a response after
+    // that returns values held since that edge. After a ring reset the first snapshot is taken
+    // within 8 ring periods of the first edge out of reset (edge n + 2, or edge n in test mode,
+    // when ring_rst_n rises before edge n), and a response loaded up to that edge may instead
+    // return the reset value 0. The bench keeps reset edges 20 ps away from clock edges, so the
+    // first synchronizer stage never misses edge n.
+    function bit snapshot_ok(bit [1:0] which, bit [31:0] data, real response_ns, int response_edge, output string expected);
+      real start_ns = response_ns - SNAPSHOT_AGE_NS;
+      bit zero_allowed = response_edge <= ring_zero_last_edge;
+      bit held;
+      string rule = $sformatf("held from %0.3f ns", start_ns);
+      if (response_ns > core_zero_ns + SNAPSHOT_ZERO_NS && start_ns <= core_zero_ns) begin
+        start_ns = core_zero_ns + 0.001;
+        rule = $sformatf("held after the core reset at %0.3f ns", core_zero_ns);
       end
-      expected = $sformatf("valid{%s } armed{%s } upper 0", valid_history.describe(start_ns, response_ns),
-                           armed_history.describe(start_ns, response_ns));
-      return data[31:2] == 30'd0 && valid_history.held(start_ns, response_ns, data[0]) &&
-             armed_history.held(start_ns, response_ns, data[1]);
+      if (zero_allowed) rule = {rule, $sformatf(", or 0 up to ring edge %0d after the ring reset", ring_zero_last_edge)};
+      if (which == 2'd1) begin
+        expected = $sformatf("parity{%s } protocol{%s } (%s)", parity_history.describe(start_ns, response_ns),
+                             protocol_history.describe(start_ns, response_ns), rule);
+        held = parity_history.held(start_ns, response_ns, data[15:0]) &&
+               protocol_history.held(start_ns, response_ns, data[31:16]);
+      end else begin
+        expected = $sformatf("valid{%s } armed{%s } upper 0 (%s)", valid_history.describe(start_ns, response_ns),
+                             armed_history.describe(start_ns, response_ns), rule);
+        held = data[31:2] == 30'd0 && valid_history.held(start_ns, response_ns, data[0]) &&
+               armed_history.held(start_ns, response_ns, data[1]);
+      end
+      return held || zero_allowed && data == 32'd0;
     endfunction
   endclass
 

@@ -722,6 +722,45 @@ module spc_tb;
     return in;
   endfunction
 
+  // ERROR SOURCE
+  // While error_source is set, the generator presents only error events: lookups of error_slot,
+  // which holds a word with bad parity (a PARITY result counted at the lookup's edge 5), and
+  // commits of the free entries PROBE_SB to PROBE_SB + 2 (protocol errors counted two edges after
+  // the commit's cycle). An event is presented only when it is counted before error_stop_ns, the
+  // fall of rst_n, since the model does not follow the counts between the fall and the edge at
+  // which the synchronized reset asserts.
+  bit error_source = 0;
+  bit [11:0] error_slot = 12'hfe5;
+  real error_stop_ns = 1.0e18;
+  int error_lookup_percent = 30;
+  int error_commit_percent = 20;
+
+  // Each draw is made into a variable first, since a $urandom in the condition of a short loop
+  // is drawn once for all its passes.
+  function automatic core_inputs_t error_source_inputs(int k);
+    core_inputs_t in = '0;
+    if (model.count_clear_settling()) return in;
+    if (core_edge_ns(k + 5) < error_stop_ns && model.lookup_code(error_slot, 0) == CODE_PARITY)
+      for (int p = 0; p < 3; p++) begin
+        int draw = $urandom % 100;
+        if (draw < error_lookup_percent) begin
+          in.lookup_valid[p] = 1;
+          in.lookup_slot[p] = error_slot;
+          in.lookup_subpage[p] = $urandom;
+          in.lookup_sb[p] = PROBE_SB + p;
+        end
+      end
+    if (core_edge_ns(k + 2) < error_stop_ns)
+      for (int e = 0; e < 3; e++) begin
+        int draw = $urandom % 100;
+        if (draw < error_commit_percent) begin
+          in.commit_valid[e] = 1;
+          in.commit_sb[e] = PROBE_SB + e;
+        end
+      end
+    return in;
+  endfunction
+
   function automatic core_inputs_t generate_core_inputs(int k, core_outputs_t expected);
     core_inputs_t in = '0;
     real capture_ns = core_edge_ns(k + 1);
@@ -736,6 +775,7 @@ module spc_tb;
 
     if (core_low_at(capture_ns)) return gen_on ? junk_inputs() : in;
     if (in_reset_window(k + 1)) return in;
+    if (error_source) return error_source_inputs(k);
     if (!gen_on) return in;
 
     // walker request
@@ -922,6 +962,21 @@ module spc_tb;
   bit ring_response_valid;
   int ring_snapshot_reads = 0;
 
+  // Snapshot reads as checked, kept while snapshot_logging is set.
+  typedef struct {
+    int edge_index;                           // ring edge at which the response was loaded
+    real response_ns;
+    bit [1:0] which;                          // 1 ERRORS, 2 STATUS
+    bit [31:0] data;
+    bit ok;
+  } snapshot_read_t;
+  snapshot_read_t snapshot_log[$];
+  bit snapshot_logging = 0;
+  // While set, the ring loop sends a read of ERRORS and of STATUS in turn in every ring cycle in
+  // which it sends nothing else and the ring accepts transfers.
+  bit snapshot_stream = 0;
+  bit stream_status = 0;
+
   always @(negedge ring_clk) if (clocks_started) ring_cycle_work();
 
   function automatic bit [47:0] random_flit();
@@ -944,12 +999,17 @@ module spc_tb;
       if (expected.valid && ring_out_valid === 1'b1) begin
         if (expected.snapshot != 0) begin
           string text;
+          bit ok;
           expect_equal(ring_out_flit[47:32], expected.flit[47:32], "ring_out_flit header");
           checks++;
           ring_snapshot_reads++;
-          if (!model.snapshot_ok(expected.snapshot, ring_out_flit[31:0], $realtime - RING_PERIOD_NS / 2.0, text))
-            fail($sformatf("ring_out_flit %s read data %0h, the core held%s", expected.snapshot == 1 ? "ERRORS" : "STATUS",
+          ok = model.snapshot_ok(expected.snapshot, ring_out_flit[31:0], $realtime - RING_PERIOD_NS / 2.0, j, text);
+          if (!ok)
+            fail($sformatf("ring_out_flit %s read data %0h, the core held %s", expected.snapshot == 1 ? "ERRORS" : "STATUS",
                            ring_out_flit[31:0], text));
+          if (snapshot_logging)
+            snapshot_log.push_back('{edge_index: j, response_ns: $realtime - RING_PERIOD_NS / 2.0, which: expected.snapshot,
+                                     data: ring_out_flit[31:0], ok: ok});
         end else begin
           expect_equal(ring_out_flit, expected.flit, "ring_out_flit");
         end
@@ -978,6 +1038,10 @@ module spc_tb;
       flit = ring_request_flit;
       ring_request_pending = 0;
       ring_request_sent = j;
+    end else if (snapshot_stream) begin
+      send = 1;
+      flit = {2'd0, ring_node_id, stream_status ? REG_STATUS : REG_ERRORS, 32'($urandom)};
+      stream_status = !stream_status;
     end else if (ring_background_percent > 0 && $urandom % 100 < ring_background_percent) begin
       send = 1;
       flit = random_flit();
@@ -2199,19 +2263,20 @@ module spc_tb;
 
   // Pulses the core reset, the ring reset and then both in test mode, where the outputs clear
   // at the first edge after a fall and the domains restart without the synchronizer delay.
-  // Error events stop 40 cycles before the pulse, because a read soon after a core reset can
-  // return an ERRORS snapshot from before the fall that is older than 12 ring periods.
+  // CONFIG is set to 01 first, so that the counters count and the next fill is made with bad
+  // parity, and error events run up to each pulse. In test mode the core clears at the first edge
+  // after the fall of rst_n, so the model follows every count up to the reset, and each ERRORS and
+  // STATUS read after it is checked against the values that the core held since the reset.
   task automatic test_mode_resets();
     for (int i = 0; i < 3; i++) begin
       bit [31:0] data;
       traffic_mix();
+      write_config(2'b01);
       step_ring_phase(0.53 + 0.19 * i);
       wait_cycles(150 + $urandom % 100);
       wait_settled();
       test_mode = 1;
       model.test_mode = 1;
-      quiet_errors = 1;
-      wait_cycles(40);
       quiet_walker = 1;
       if (i != 1) core_reset_pulse(1.3 + i * 0.61, core_reset_min_ns);
       if (i != 0) ring_reset_pulse(20.0 + i * 2.9, ring_reset_min_ns);
@@ -2264,6 +2329,141 @@ module spc_tb;
     end
     quiesce();
     finish_run(60000);
+  endtask
+
+  // SNAPSHOT AGE AROUND RESETS
+  // Error events count up to each reset, and ERRORS and STATUS are read in every ring cycle around
+  // and after it. The ring loop checks each read with the model's snapshot_ok: values held in the
+  // 12 ring periods before the response, held since the core reset once the ring must have seen
+  // it, and 0 or such values up to 8 ring periods after the first edge out of a ring reset. This
+  // test counts the reads that reach each case.
+
+  // Fills error_slot with bad parity once the core runs and its copy of CONFIG has settled. With
+  // INJECT_ARM at 1 in the ring, a core reset arms injection again through the resent copy.
+  task automatic make_error_word();
+    wait_core_running();
+    wait_settled();
+    if (model.lookup_code(error_slot, 0) == CODE_PARITY) return;
+    if (!model.armed) begin
+      write_config(2'b00);
+      write_config(2'b01);
+    end
+    directed_fill(error_slot, 32'hffff_ffff);
+    require(model.lookup_code(error_slot, 0) == CODE_PARITY, "error slot holds a word with bad parity");
+  endtask
+
+  // Pulses rst_n with error events running up to the fall, and returns the number of reads whose
+  // response came after the ring had to zero its snapshot and up to hold_ns after the rise.
+  task automatic core_reset_with_reads(string what, real length_ns, real hold_ns, output int zeroed_reads, output int after_reads);
+    zeroed_reads = 0;
+    after_reads = 0;
+    snapshot_log.delete();
+    core_reset_pulse(12.0, length_ns);
+    error_stop_ns = core_fall_ns;
+    require(model.parity_count > 0 && model.protocol_count > 0, {what, ": both counters non-zero before the fall"});
+    wait_core_running();
+    error_stop_ns = 1.0e18;
+    while ($realtime < core_rise_ns + hold_ns + RING_PERIOD_NS) @(ring_tick);
+    foreach (snapshot_log[r]) begin
+      if (snapshot_log[r].response_ns > model.core_zero_ns + SNAPSHOT_ZERO_NS && snapshot_log[r].response_ns <= core_rise_ns)
+        zeroed_reads++;
+      if (snapshot_log[r].response_ns > core_rise_ns && snapshot_log[r].response_ns <= core_rise_ns + hold_ns) after_reads++;
+    end
+    $display("%s: %0d reads, %0d with the snapshot zeroed in reset, %0d in the %0.0f ns after the rise", what, snapshot_log.size(),
+             zeroed_reads, after_reads, hold_ns);
+  endtask
+
+  task automatic test_reset_snapshot();
+    int reads_before = ring_snapshot_reads;
+    int total_before;
+    int zeroed_reads;
+    int after_reads;
+    gen_on = 0;
+    ring_background_percent = 0;
+    snapshot_logging = 1;
+    snapshot_stream = 1;
+    write_config(2'b01);
+    make_error_word();
+    error_source = 1;
+
+    // minimum core resets at stepped phases against ring_clk
+    total_before = ring_snapshot_reads;
+    for (int i = 0; i < 12; i++) begin
+      step_ring_phase(0.23 + 0.17 * i);
+      make_error_word();
+      wait_cycles(120 + $urandom % 80);
+      @(ring_tick);
+      #(0.4 + 0.83 * i);
+      core_reset_with_reads($sformatf("minimum core reset %0d", i), core_reset_min_ns, SNAPSHOT_AGE_NS, zeroed_reads, after_reads);
+      require(zeroed_reads + after_reads >= 12, $sformatf("reads after the zeroing of minimum core reset %0d", i));
+    end
+    require(ring_snapshot_reads - total_before >= 12 * 40, "snapshot reads around the minimum core resets");
+
+    // long core resets
+    total_before = ring_snapshot_reads;
+    for (int i = 0; i < 2; i++) begin
+      real length_ns = i == 0 ? 2000.0 : 5000.0;
+      step_ring_phase(0.61 + 0.37 * i);
+      make_error_word();
+      wait_cycles(150);
+      @(ring_tick);
+      #(2.1 + 4.4 * i);
+      core_reset_with_reads($sformatf("long core reset %0d", i), length_ns, 50 * RING_PERIOD_NS, zeroed_reads, after_reads);
+      require(zeroed_reads >= int'(length_ns / RING_PERIOD_NS) - 6, $sformatf("reads during long core reset %0d", i));
+      require(after_reads >= 45, $sformatf("reads after long core reset %0d", i));
+    end
+    require(ring_snapshot_reads - total_before >= 800, "snapshot reads around the long core resets");
+
+    // long ring resets while the core counts
+    total_before = ring_snapshot_reads;
+    make_error_word();
+    for (int i = 0; i < 2; i++) begin
+      int parity_at_fall;
+      int protocol_at_fall;
+      int first_edge = -1;
+      int window_reads = 0;
+      int late_reads = 0;
+      int late_counts = 0;
+      step_ring_phase(0.47 + 0.29 * i);
+      wait_cycles(150);
+      @(ring_tick);
+      #(1.3 + 3.7 * i);
+      snapshot_log.delete();
+      ring_reset_pulse(5.0, i == 0 ? 1000.0 : 3000.0);
+      wait_ring_reset_seen();
+      parity_at_fall = model.parity_count;
+      protocol_at_fall = model.protocol_count;
+      while (model.ring_in_reset) @(ring_tick);
+      require(model.parity_count > parity_at_fall && model.protocol_count > protocol_at_fall,
+              $sformatf("errors counted during long ring reset %0d", i));
+      while (ring_cycle < model.ring_zero_last_edge + 24) @(ring_tick);
+      foreach (snapshot_log[r])
+        if (snapshot_log[r].edge_index > model.ring_release_edge) begin
+          if (first_edge < 0) first_edge = snapshot_log[r].edge_index;
+          if (snapshot_log[r].edge_index <= model.ring_zero_last_edge) begin
+            window_reads++;
+          end else begin
+            late_reads++;
+            if (snapshot_log[r].which == 2'd1 && snapshot_log[r].data[15:0] != 0 && snapshot_log[r].data[31:16] != 0 &&
+                snapshot_log[r].ok)
+              late_counts++;
+          end
+        end
+      $display("long ring reset %0d: first read response at ring edge %0d, release edge %0d, %0d reads up to edge %0d, %0d after, %0d with both counts",
+               i, first_edge, model.ring_release_edge, window_reads, model.ring_zero_last_edge, late_reads, late_counts);
+      require(first_edge == model.ring_release_edge + 4, $sformatf("first read after long ring reset %0d taken at the fourth edge", i));
+      require(window_reads >= 5, $sformatf("reads before the first snapshot is due, long ring reset %0d", i));
+      require(late_counts >= 1, $sformatf("non-zero counts read after the first snapshot is due, long ring reset %0d", i));
+    end
+    require(ring_snapshot_reads - total_before >= 60, "snapshot reads after the long ring resets");
+
+    error_source = 0;
+    snapshot_stream = 0;
+    snapshot_logging = 0;
+    wait_cycles(20);
+    $display("run %s: %0d ERRORS and STATUS reads checked", test_name, ring_snapshot_reads - reads_before);
+    require(ring_snapshot_reads - reads_before >= 1500, "snapshot reads checked");
+    finish_run(30000);
   endtask
 
   // RANDOM TRAFFIC
@@ -2354,6 +2554,7 @@ module spc_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "reset_snapshot": test_reset_snapshot();
       "random": test_random();
       default: fail({"unknown test ", test_name});
     endcase
