@@ -317,6 +317,9 @@ module spc_tb;
   int few_banks [3];
   int few_rows [2];
   int force_lookups_cycle = -1;
+  bit replay_case_pending = 0;
+  int replay_case_sb = -1;
+  int replay_case_cycle = -1;
   int ring_background_percent = 0;
 
   // STORE BUFFER STATE
@@ -703,6 +706,15 @@ module spc_tb;
     return -1;
   endfunction
 
+  // Returns a generator store that holds a PERMIT and has not yet committed, or -1.
+  function automatic int uncommitted_store();
+    for (int x = 0; x < GEN_SB_LIMIT; x++)
+      if (sb_state[x] == SB_PERMIT && model.entry_state[x] == ENTRY_UNCOMMITTED && model.entry_slot[x] == sb_slot[x] &&
+          slot_use[sb_slot[x]] == 1 && sb_slot[x] % BANKS != walker_avoid_bank)
+        return x;
+    return -1;
+  endfunction
+
   function automatic bit in_reset_window(int capture_edge);
     return core_resets_done > 0 && capture_edge >= core_release_edge && capture_edge <= core_release_edge + 2;
   endfunction
@@ -778,8 +790,25 @@ module spc_tb;
     if (error_source) return error_source_inputs(k);
     if (!gen_on) return in;
 
+    // directed invalidate of an uncommitted store's slot
+    // The store's commit is held back well past the match, which comes at most 12 cycles after
+    // the request when seven older requests are queued, so the match flags the store for replay.
+    if (replay_case_pending && !quiet_walker && expected.ready) begin
+      int x = uncommitted_store();
+      if (x >= 0) begin
+        in.walker_valid = 1;
+        in.walker_op = 1;
+        in.walker_slot = sb_slot[x];
+        in.walker_vector = 32'hffff_ffff;
+        sb_due[x] = k + 40;
+        replay_case_pending = 0;
+        replay_case_sb = x;
+        replay_case_cycle = k;
+      end
+    end
+
     // walker request
-    if (walker_percent > 0 && !quiet_walker && $urandom % 100 < walker_percent) begin
+    if (!in.walker_valid && walker_percent > 0 && !quiet_walker && $urandom % 100 < walker_percent) begin
       bit invalidate = $urandom % 100 < invalidate_percent;
       int s = invalidate ? pick_filled_slot() : pick_free_slot(-1);
       if (s < 0) begin
@@ -1367,6 +1396,7 @@ module spc_tb;
   task automatic test_workload();
     real lookups_per_cycle;
     real writes_per_cycle;
+    bit [ENTRIES-1:0] case_flags;
     gen_on = 1;
     lookup_mode = MODE_DISTINCT;
     lookup_percent = 100;
@@ -1381,6 +1411,8 @@ module spc_tb;
     drain_delay_max = 4;
     flush_percent = 50;
     ring_background_percent = 30;
+    // The random invalidates rarely meet a store before its commit, so one is directed.
+    replay_case_pending = 1;
     wait_cycles(400);
 
     measure_window(2400);
@@ -1396,6 +1428,8 @@ module spc_tb;
     require(window_accepts > window_cycles * 9 / 10, "walker requests accepted in most workload cycles");
     require(model.matches_done > 100, "invalidations matched during the workload");
     require(replay_flags_seen > 0, "replay flags during the workload");
+    case_flags = flags_between(replay_case_cycle, replay_case_cycle + 40);
+    require(replay_case_sb >= 0 && case_flags[replay_case_sb], "replay flag of the store on the directed invalidate's slot");
     quiesce();
     finish_run(50000);
   endtask
@@ -2294,6 +2328,8 @@ module spc_tb;
     end
   endtask
 
+  // Pulses both resets at stepped offsets, with the test-mode resets halfway through, and then
+  // runs the snapshot phases below once the store buffer has drained.
   task automatic test_reset_both();
     traffic_mix();
     for (int i = 0; i < 12; i++) begin
@@ -2328,15 +2364,18 @@ module spc_tb;
       check_registers($sformatf("both resets %0d", i));
     end
     quiesce();
-    finish_run(60000);
+    snapshot_phases();
+    quiesce();
+    finish_run(90000);
   endtask
 
   // SNAPSHOT AGE AROUND RESETS
   // Error events count up to each reset, and ERRORS and STATUS are read in every ring cycle around
   // and after it. The ring loop checks each read with the model's snapshot_ok: values held in the
   // 12 ring periods before the response, held since the core reset once the ring must have seen
-  // it, and 0 or such values up to 8 ring periods after the first edge out of a ring reset. This
-  // test counts the reads that reach each case.
+  // it, and 0 or such values up to 8 ring periods after the first edge out of a ring reset. The
+  // phases count the reads that reach each case. They run at the end of test=reset_both, and
+  // alone as test=reset_snapshot.
 
   // Fills error_slot with bad parity once the core runs and its copy of CONFIG has settled. With
   // INJECT_ARM at 1 in the ring, a core reset arms injection again through the resent copy.
@@ -2373,11 +2412,16 @@ module spc_tb;
              zeroed_reads, after_reads, hold_ns);
   endtask
 
-  task automatic test_reset_snapshot();
+  // The generator is held off and restored at the end, so its stores must be free on entry.
+  // The ring resets leave CONFIG at 00, and it is written back to 00 all the same.
+  task automatic snapshot_phases();
     int reads_before = ring_snapshot_reads;
     int total_before;
     int zeroed_reads;
     int after_reads;
+    bit saved_gen = gen_on;
+    int saved_background = ring_background_percent;
+    require(free_sb_count() == GEN_SB_LIMIT && dut_outstanding == 0, "store buffer and walker idle before the snapshot phases");
     gen_on = 0;
     ring_background_percent = 0;
     snapshot_logging = 1;
@@ -2460,9 +2504,17 @@ module spc_tb;
     error_source = 0;
     snapshot_stream = 0;
     snapshot_logging = 0;
+    snapshot_log.delete();
     wait_cycles(20);
     $display("run %s: %0d ERRORS and STATUS reads checked", test_name, ring_snapshot_reads - reads_before);
     require(ring_snapshot_reads - reads_before >= 1500, "snapshot reads checked");
+    write_config(2'b00);
+    gen_on = saved_gen;
+    ring_background_percent = saved_background;
+  endtask
+
+  task automatic test_reset_snapshot();
+    snapshot_phases();
     finish_run(30000);
   endtask
 
