@@ -121,6 +121,18 @@ gpl-check: $(BUILD)/3_place_gp.odb
 check-floorplan: $(BUILD)/3_place.odb
 	CHECK_DATABASE=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E "^(FAIL|PASS|note)"; exit $${PIPESTATUS[0]}
 
+# CLOCK ARRIVALS
+# Every register and SRAM clock pin at each corner, on the routed database
+# with sign-off's extracted parasitics (run make signoff first).
+CLOCK_SPEF_DIR ?= build/signoff/full/parasitics
+.PHONY: clock-report
+clock-report: $(BUILD)/6_final.odb
+	@for corner in SS TT FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$< CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
+	    $(OPENROAD) flow/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 || { tail -5 $(LOGS)/clock_$$corner.log; exit 1; }; \
+	  grep -E "^$$corner " $(LOGS)/clock_$$corner.log; \
+	done
+
 # POWER FEED POINTS
 # The feed points in signoff/spc.toml are derived from the floorplan's M9
 # straps by flow/power_sources.tcl; the check compares the two.
