@@ -96,9 +96,9 @@ These were found after the RTL was written, by the testbench and the protocol mo
      - A core reset stops the counter snapshot handshake, so the ring keeps the last snapshot taken before the reset. An ERRORS read 20 to 31 ns after ``rst_n`` rises returned a protocol count that the core had last held 135.6 ns (13.6 ring periods) before the response, against the bound of 12 ring periods. A probe of 40 minimum-length core resets on each of three seeds broke the bound in 31 of 3,673 reads, and in 23 of 3,686 with ``test_mode`` set. A longer core reset makes the kept snapshot older still. Against the ring node before the fix, the snapshot phases of the bench failed 40 reads over 12 minimum core resets and 697 reads during and after core resets of 2 and 5 us.
      - low
      - Fixed in ``spc_ring_node``: while the ring sees the configuration-valid flag low, its snapshot is 0 (the core's reset values) and a capture on such an edge is dropped. The bound after a core reset is derived again in doc/interface.rst (Snapshot age): at most 11 ring periods.
-     - ``test=reset_snapshot``
+     - ``test=reset_both`` (its snapshot phases, also run alone by ``+test=reset_snapshot``)
    * - V2
      - Found by reasoning while fixing V1. After a ring reset the ring captured, at its first edge out of reset, a request that the core had raised while the ring was in reset. The core loads the holding register when it raises the request, so after a long ring reset the first ERRORS reads return counts from about as long before as the ring reset lasted. Against the ring node before the fix, the bench's ring resets of 1 and 3 us each gave three failing reads, with counts about 1 us old.
      - low
      - Fixed in ``spc_ring_node``: after a ring reset the node acknowledges a request that it already sees without capturing it, and captures the next one. ERRORS and STATUS read 0 until then, within 8 ring periods of the first edge out of reset (doc/interface.rst).
-     - ``test=reset_snapshot``
+     - ``test=reset_both`` (its snapshot phases, also run alone by ``+test=reset_snapshot``)
