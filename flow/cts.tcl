@@ -122,47 +122,54 @@ foreach channel $channels {
 detailed_placement
 estimate_parasitics -placement
 
-# Each pass measures the delay from the tap to the SRAM pins and moves the
-# channel buffer to the tap that should bring the pins nearest the target.
-# A far tap adds wire that the estimate does not see, so each channel keeps
-# the best tap that was measured.
-set best_taps {}
-for {set pass 0} {$pass < 4} {incr pass} {
-  set target [expr {[register_mean] - $sram_lead}]
+# Each channel buffer tries the taps whose arrival, plus the wire to the
+# buffer, should bring its SRAM pins nearest the target, and keeps the one
+# that measures best. A tap's wire and the other channels change the
+# estimate, so every try is measured and the sweep is made twice.
+set wire_ps_per_um 0.15
+
+proc sram_miss {buffer gates} {
+  global sram_lead
+  estimate_parasitics -placement
+  set sram_arrival 0.0
+  foreach gate $gates {
+    set sram_arrival [expr {$sram_arrival + [rise_arrival [[sram_of $gate] getName]/clk] / [llength $gates]}]
+  }
+  return [expr {abs($sram_arrival - ([register_mean] - $sram_lead))}]
+}
+
+for {set sweep 0} {$sweep < 2} {incr sweep} {
   foreach {buffer gates} $channel_buffers {
+    set target [expr {[register_mean] - $sram_lead}]
     set tap [[$buffer findITerm A] getNet]
-    set tap_arrival [rise_arrival [[driver_of $tap] getName]/Y]
-    set sram_arrival 0.0
-    foreach gate $gates {
-      set sram_arrival [expr {$sram_arrival + [rise_arrival [[sram_of $gate] getName]/clk] / [llength $gates]}]
-    }
-    set miss [expr {abs($sram_arrival - $target)}]
-    if {![dict exists $best_taps $buffer] || $miss < [lindex [dict get $best_taps $buffer] 0]} {
-      dict set best_taps $buffer [list $miss $tap]
-    }
-    if {$pass == 3} {
-      continue
-    }
-    set branch [expr {$sram_arrival - $tap_arrival}]
-    set best ""
+    set buffer_arrival [rise_arrival [$buffer getName]/A]
+    set branch [expr {[rise_arrival [[sram_of [lindex $gates 0]] getName]/clk] - $buffer_arrival}]
+    lassign [location $buffer] buffer_x buffer_y
+    set ranked {}
     foreach candidate $taps {
       set driver [driver_of $candidate]
-      set miss [expr {abs([rise_arrival [$driver getName]/Y] + $branch - $target)}]
       lassign [location $driver] tap_x tap_y
-      lassign [location $buffer] buffer_x buffer_y
-      set cost [expr {$miss + 0.3 * (abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)) / $dbu}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $candidate]
+      set distance [expr {(abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y)) / double($dbu)}]
+      set predicted [expr {[rise_arrival [$driver getName]/Y] + $wire_ps_per_um * $distance + $branch}]
+      lappend ranked [list [expr {abs($predicted - $target) + 0.02 * $distance}] $candidate]
+    }
+    set best [list [sram_miss $buffer $gates] $tap]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
+      set candidate [lindex $entry 1]
+      if {$candidate eq $tap} {
+        continue
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $candidate
+      set miss [sram_miss $buffer $gates]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $candidate]
       }
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [lindex $best 1]
+    puts [format "sweep %d %s: tap %s, %.1f ps from the target" $sweep [$buffer getName] [[lindex $best 1] getName] [lindex $best 0]]
   }
-  estimate_parasitics -placement
-}
-dict for {buffer best} $best_taps {
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $best 1]
 }
 estimate_parasitics -placement
 set mean [register_mean]
@@ -181,6 +188,11 @@ foreach {buffer gates} $channel_buffers {
 set ::clock_tree_built 1
 read_sdc constraints/spc_func.sdc
 unset_case_analysis [get_ports scan_en]
+
+# The scan inputs' hold counts from the register mean arrival, which moved by
+# up to 18 ps between the estimated and the extracted tree, and the first
+# routed layouts kept under 2 ps of it. Repair sees those inputs 30 ps early.
+set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -6,6 +6,11 @@ source flow/lib.tcl
 set ::clock_tree_built 1
 open_stage 4_cts
 unset_case_analysis [get_ports scan_en]
+
+# The scan inputs' hold counts from the register mean arrival, which moved by
+# up to 18 ps between the estimated and the extracted tree, and the first
+# routed layouts kept under 2 ps of it. Repair sees those inputs 30 ps early.
+set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports {scan_in[*]}]
 set_dont_use $repair_dont_use
 set reports $build_dir/reports
 file mkdir $reports
