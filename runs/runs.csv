@@ -6,3 +6,4 @@ place_spares,2026-12-22,"b9b2cf6, flow uncommitted",3_place,+97.5 (+47.1 after g
 shadow_128,2026-12-22,594195f,3_place,+81.6,0,-9.8,not measured,not routed,5498 cells + 6001 SRAM
 cts_sram_lead,2026-12-22,"594195f, clock stage uncommitted",4_cts (SRAM lead 34 to 50 ps at SS),+59.2,0,+9.3,not routed,not routed,5915 cells + 6001 SRAM
 route_first,2026-12-22,"b6388da with the SLVT slew stage",6_final and full sign-off (open: ir VDD 2.25%; electrical 324 ps at FF; record),+41.8 (sign-off; +0.8 at global route),0,+0.7 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5940 cells + 6001 SRAM
+mesh_rebuild,2026-12-23,"69d18ef (RTL b3efbe4)",6_final and full sign-off (SIGNOFF PASS; SRAM lead 48 to 86 ps at SS),+7.3 (sign-off shift; +43.8 func; +2.2 at global route),0,+1.7 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",6095 cells + 6001 SRAM
