@@ -187,6 +187,9 @@ package spc_ref_model_pkg;
     bit [1:0] core_copy;
     bit config_valid;
     bit window_active;
+    real config_change_ns;              // last CONFIG write that changed the ring register
+    int resend_edge;                    // edge at which the core takes the resent copy, or -1
+    real core_reset_min_ns;
     real window_start_ns;
     real window_end_ns;
     value_history parity_history;
@@ -226,6 +229,8 @@ package spc_ref_model_pkg;
     int releases_done;
     int parity_words_written;
     int window_resolutions;
+    int first_edge_resends;
+    int held_errors;                    // error events applied while COUNT_CLEAR held the counters
 
     function new(real period_ns, bit use_revision_b);
       clk_period_ns = period_ns;
@@ -251,6 +256,11 @@ package spc_ref_model_pkg;
       releases_done = 0;
       parity_words_written = 0;
       window_resolutions = 0;
+      first_edge_resends = 0;
+      held_errors = 0;
+      config_change_ns = 0.0;
+      resend_edge = -1;
+      core_reset_min_ns = 45.0 * period_ns > 50.0 ? 45.0 * period_ns : 50.0;
       parity_history = new(0);
       protocol_history = new(0);
       valid_history = new(0);
@@ -386,12 +396,55 @@ package spc_ref_model_pkg;
       window_resolutions++;
     endfunction
 
+    // RESENT COPY AFTER A CORE RESET
+    // In every state of the handshake the ring raises its configuration request before a core
+    // reset of minimum length ends, so the core takes the configuration at its first edge out of
+    // reset. The model takes it there when no CONFIG change and no ring reset came in the
+    // RESEND_DELAY_NS before the fall, and keeps the window rule otherwise.
+    function bit resend_at_first_edge();
+      real ring_still_ns = config_change_ns > ring_rise_ns ? config_change_ns : ring_rise_ns;
+      return !window_active && !ring_in_reset && core_rise_ns - core_fall_ns >= core_reset_min_ns - 0.001 &&
+             core_fall_ns > ring_still_ns + RESEND_DELAY_NS;
+    endfunction
+
+    // The window stays open up to the first edge out of reset, where take_resend closes it.
+    function void expect_resend(int edge_index);
+      window_active = 1;
+      window_start_ns = core_rise_ns;
+      window_end_ns = 1.0e18;
+      resend_edge = edge_index;
+    endfunction
+
+    function void take_resend(real edge_ns);
+      resend_edge = -1;
+      window_active = 0;
+      if (ring_config[0]) armed = 1;
+      core_copy = ring_config;
+      config_valid = 1;
+      armed_history.change(edge_ns, edge_ns, armed);
+      valid_history.change(edge_ns, edge_ns, 1);
+      first_edge_resends++;
+    endfunction
+
+    // A reset that meets the expected resend falls back to the window rule.
+    function void drop_resend();
+      if (resend_edge < 0) return;
+      resend_edge = -1;
+      window_active = 0;
+      start_window(core_rise_ns, core_rise_ns + RESEND_DELAY_NS);
+    endfunction
+
     function bit inject_settling();
       return window_active && ring_config[0] != core_copy[0];
     endfunction
 
     function bit count_clear_settling();
       return window_active && ring_config[1] != core_copy[1];
+    endfunction
+
+    // An error event counted before the window opens follows the old copy.
+    function bit count_clear_settling_at(real edge_ns);
+      return count_clear_settling() && edge_ns >= window_start_ns;
     endfunction
 
     // QUERIES FOR THE STIMULUS
@@ -468,6 +521,10 @@ package spc_ref_model_pkg;
           core_in_reset = 1;
           core_fall_edge = edge_index;
           clear_core();
+          if (resend_edge >= 0) begin
+            resend_edge = -1;
+            window_active = 0;
+          end
         end
         if (edge_index == core_fall_edge + synchronizer_edges()) zero_histories(edge_ns);
         // The core runs on until the synchronized reset arrives, so the outputs are left
@@ -486,8 +543,10 @@ package spc_ref_model_pkg;
         core_out_edge = edge_index + synchronizer_edges();
         core_accept_edge = core_out_edge + 1;
         core_clear_last = core_out_edge + CLEAR_ROWS - 1;
-        start_window(core_rise_ns, core_rise_ns + RESEND_DELAY_NS);
+        if (resend_at_first_edge()) expect_resend(core_out_edge);
+        else start_window(core_rise_ns, core_rise_ns + RESEND_DELAY_NS);
       end
+      if (edge_index == resend_edge) take_resend(edge_ns);
 
       accepted = edge_index >= core_accept_edge;
       last_capture_accepted = accepted;
@@ -738,8 +797,9 @@ package spc_ref_model_pkg;
       end
 
       // error counters
-      if ((parity_now != 0 || protocol_now != 0) && count_clear_settling())
+      if ((parity_now != 0 || protocol_now != 0) && count_clear_settling_at(edge_ns))
         stimulus_error("error event while COUNT_CLEAR is settling");
+      if (core_copy[1]) held_errors += parity_now + protocol_now;
       if (!core_copy[1] && (parity_now != 0 || protocol_now != 0)) begin
         int parity_new = parity_count + parity_now;
         int protocol_new = protocol_count + protocol_now;
@@ -784,6 +844,7 @@ package spc_ref_model_pkg;
           ring_in_reset = 1;
           ring_fall_edge = edge_index;
           ring_config = 2'b00;
+          drop_resend();
           start_window(ring_fall_ns, ring_rise_ns + RESEND_DELAY_NS);
         end
         cur = '0;
@@ -810,9 +871,11 @@ package spc_ref_model_pkg;
         if (kind <= 2'd1 && node == node_id) begin
           bit [31:0] answer = '0;
           if (address == REG_CONFIG) begin
-            if (kind == 2'd1) begin
+            // A write of the value already held changes neither register nor copy.
+            if (kind == 2'd1 && data[1:0] != ring_config) begin
               if (window_active) stimulus_error("CONFIG write while the core copy is settling");
               ring_config = data[1:0];
+              config_change_ns = edge_ns;
               start_window(edge_ns, edge_ns + RING_PERIOD_NS + COPY_DELAY_NS);
             end
             answer = {30'd0, ring_config};

@@ -224,6 +224,11 @@ module spc_tb;
     return k;
   endfunction
 
+  // Time of a coming ring edge, with no stretch pending.
+  function automatic real ring_edge_ns(int j);
+    return round_ps(ring_next_edge_ns + (j - ring_cycle - 1) * RING_PERIOD_NS);
+  endfunction
+
   function automatic int first_ring_edge_after(real t);
     int j = ring_cycle + 1;
     real edge_time = ring_next_edge_ns;
@@ -385,6 +390,7 @@ module spc_tb;
   int core_resets_done = 0;
   int ring_resets_done = 0;
   int first_cycle_results = 0;
+  int first_cycle_commits = 0;
   int first_cycle_flits = 0;
   int parity_results = 0;
 
@@ -455,6 +461,8 @@ module spc_tb;
       dut_acked = dut_accepted;
       reset_stimulus_state();
     end
+    if (model.last_capture_accepted && |in.commit_valid && core_resets_done > 0 && k == core_release_edge + 2)
+      first_cycle_commits++;
     if (model.last_capture_accepted)
       for (int p = 0; p < 3; p++)
         if (in.lookup_valid[p]) latency_fifo.push_back('{pipe: p, cycle: k, sb: in.lookup_sb[p]});
@@ -738,9 +746,10 @@ module spc_tb;
   // While error_source is set, the generator presents only error events: lookups of error_slot,
   // which holds a word with bad parity (a PARITY result counted at the lookup's edge 5), and
   // commits of the free entries PROBE_SB to PROBE_SB + 2 (protocol errors counted two edges after
-  // the commit's cycle). An event is presented only when it is counted before error_stop_ns, the
-  // fall of rst_n, since the model does not follow the counts between the fall and the edge at
-  // which the synchronized reset asserts.
+  // the commit's cycle). An event is presented only when it is counted before error_stop_ns, and
+  // not while COUNT_CLEAR settles. error_stop_ns is the fall of rst_n, since the model does not
+  // follow the counts between the fall and the edge at which the synchronized reset asserts, or
+  // the edge of a CONFIG write that clears COUNT_CLEAR.
   bit error_source = 0;
   bit [11:0] error_slot = 12'hfe5;
   real error_stop_ns = 1.0e18;
@@ -751,8 +760,8 @@ module spc_tb;
   // is drawn once for all its passes.
   function automatic core_inputs_t error_source_inputs(int k);
     core_inputs_t in = '0;
-    if (model.count_clear_settling()) return in;
-    if (core_edge_ns(k + 5) < error_stop_ns && model.lookup_code(error_slot, 0) == CODE_PARITY)
+    if (core_edge_ns(k + 5) < error_stop_ns && !model.count_clear_settling_at(core_edge_ns(k + 5)) &&
+        model.lookup_code(error_slot, 0) == CODE_PARITY)
       for (int p = 0; p < 3; p++) begin
         int draw = $urandom % 100;
         if (draw < error_lookup_percent) begin
@@ -762,7 +771,7 @@ module spc_tb;
           in.lookup_sb[p] = PROBE_SB + p;
         end
       end
-    if (core_edge_ns(k + 2) < error_stop_ns)
+    if (core_edge_ns(k + 2) < error_stop_ns && !model.count_clear_settling_at(core_edge_ns(k + 2)))
       for (int e = 0; e < 3; e++) begin
         int draw = $urandom % 100;
         if (draw < error_commit_percent) begin
@@ -1005,6 +1014,16 @@ module spc_tb;
   // which it sends nothing else and the ring accepts transfers.
   bit snapshot_stream = 0;
   bit stream_status = 0;
+  // While set, the ring loop writes config_stream_value to CONFIG in every ring cycle whose index
+  // is a multiple of config_stream_every, ahead of the snapshot reads. In ring cycle
+  // config_switch_cycle it writes config_switch_value instead and ends the stream.
+  bit config_stream = 0;
+  bit [1:0] config_stream_value = '0;
+  int config_stream_every = 2;
+  int config_stream_writes = 0;
+  int config_switch_cycle = -10;
+  bit [1:0] config_switch_value = '0;
+  int config_switches = 0;
 
   always @(negedge ring_clk) if (clocks_started) ring_cycle_work();
 
@@ -1067,6 +1086,15 @@ module spc_tb;
       flit = ring_request_flit;
       ring_request_pending = 0;
       ring_request_sent = j;
+    end else if (config_stream && j == config_switch_cycle) begin
+      send = 1;
+      flit = {2'd1, ring_node_id, REG_CONFIG, 30'd0, config_switch_value};
+      config_stream = 0;
+      config_switches++;
+    end else if (config_stream && j % config_stream_every == 0) begin
+      send = 1;
+      flit = {2'd1, ring_node_id, REG_CONFIG, 30'd0, config_stream_value};
+      config_stream_writes++;
     end else if (snapshot_stream) begin
       send = 1;
       flit = {2'd0, ring_node_id, stream_status ? REG_STATUS : REG_ERRORS, 32'($urandom)};
@@ -2248,7 +2276,114 @@ module spc_tb;
     end
     quiesce();
     require(core_resets_done == 15, "core resets applied");
+    count_clear_resets();
     finish_run(100000);
+  endtask
+
+  // COUNT_CLEAR ACROSS CORE RESETS
+  // CONFIG holds COUNT_CLEAR, alone and with INJECT_ARM, and is written again with the same value
+  // every two or three ring cycles, so that the configuration handshake is busy when each minimum
+  // core reset falls. The ring raises its configuration request before such a reset ends, so the
+  // core takes the copy at its first edge out of reset (E0), and the commits of free entries
+  // presented from the first accepted cycle on are held at 0. COUNT_CLEAR is then written to 0 at
+  // the first ring edge 5 ns or more after E0, and the errors are stopped before that edge. A
+  // copy taken a handshake round after E0 would count them and would then carry the new value,
+  // so the counts would stay and the ERRORS reads would show them. With COUNT_CLEAR left at 1
+  // they would be cleared before the core reloads its snapshot, and would never be read. Every
+  // ERRORS and STATUS read is checked by the snapshot rules.
+  localparam int HELD_RESETS = 12;             // for each CONFIG value
+  localparam real HELD_WATCH_NS = 50 * RING_PERIOD_NS;
+
+  task automatic count_clear_resets();
+    bit [1:0] values [2] = '{2'b10, 2'b11};
+    int resets_before = core_resets_done;
+    int writes_before = config_stream_writes;
+    int total_reads = 0;
+    int total_held = 0;
+    bit saved_gen = gen_on;
+    int saved_background = ring_background_percent;
+    int saved_commit_percent = error_commit_percent;
+    int saved_lookup_percent = error_lookup_percent;
+    require(free_sb_count() == GEN_SB_LIMIT && dut_outstanding == 0, "store buffer and walker idle before the COUNT_CLEAR resets");
+    gen_on = 0;
+    ring_background_percent = 0;
+    error_commit_percent = 100;
+    error_lookup_percent = 0;
+    snapshot_stream = 1;
+    snapshot_logging = 1;
+    foreach (values[v]) begin
+      for (int i = 0; i < HELD_RESETS; i++) begin
+        string what = $sformatf("CONFIG %02b, core reset %0d", values[v], i);
+        int commits_before = first_cycle_commits;
+        int resends_before = model.first_edge_resends;
+        int switches_before = config_switches;
+        int held_before;
+        int switch_edge;
+        int reads = 0;
+        int late_reads = 0;
+        real first_edge_ns;
+        real switch_ns;
+
+        // COUNT_CLEAR in the ring and in the core copy
+        error_source = 0;
+        error_stop_ns = 1.0e18;
+        write_config(values[v]);
+        error_source = 1;
+        config_stream_value = values[v];
+        config_stream_every = 2 + i % 2;
+        config_stream = 1;
+        step_ring_phase(0.29 + 0.11 * i);
+        // The ring register stays still for RESEND_DELAY_NS before the fall.
+        wait_cycles(200 + $urandom % 60);
+
+        // minimum core reset at a stepped phase
+        @(ring_tick);
+        snapshot_log.delete();
+        core_reset_pulse(1.2 + 4.9 * i, core_reset_min_ns);
+        first_edge_ns = core_edge_ns(core_release_edge + 2);
+        // The model steps a ring edge at the falling edge before it, and this one must come after E0.
+        switch_edge = first_ring_edge_after(first_edge_ns + RING_PERIOD_NS / 2.0);
+        switch_ns = ring_edge_ns(switch_edge);
+        config_switch_cycle = switch_edge - 1;
+        config_switch_value = values[v] & 2'b01;
+        error_stop_ns = switch_ns;
+        while ($realtime < first_edge_ns) @(core_tick);
+        held_before = model.held_errors;
+
+        // reads after the release of COUNT_CLEAR
+        while ($realtime < first_edge_ns + HELD_WATCH_NS) @(ring_tick);
+        require(model.first_edge_resends == resends_before + 1, {what, ": copy taken at the first edge out of reset"});
+        require(first_cycle_commits == commits_before + 1, {what, ": commits in the first accepted cycle"});
+        require(config_switches == switches_before + 1 && model.ring_config == config_switch_value && !model.window_active,
+                {what, ": COUNT_CLEAR written to 0 after the first edge out of reset"});
+        require(model.held_errors - held_before >= 9, {what, ": protocol errors held at 0 after the reset"});
+        total_held += model.held_errors - held_before;
+        foreach (snapshot_log[r])
+          if (snapshot_log[r].which == 2'd1 && snapshot_log[r].response_ns > first_edge_ns) begin
+            reads++;
+            if (snapshot_log[r].response_ns > switch_ns + COPY_DELAY_NS + RING_PERIOD_NS + SNAPSHOT_AGE_NS) late_reads++;
+            expect_equal(snapshot_log[r].data, 32'h0, $sformatf("%s: ERRORS read at %0.3f ns", what, snapshot_log[r].response_ns));
+          end
+        require(late_reads >= 6, {what, ": ERRORS reads after the copy without COUNT_CLEAR"});
+        total_reads += reads;
+      end
+    end
+    error_source = 0;
+    error_stop_ns = 1.0e18;
+    config_stream = 0;
+    snapshot_stream = 0;
+    snapshot_logging = 0;
+    snapshot_log.delete();
+    $display("COUNT_CLEAR resets: %0d resets, %0d CONFIG rewrites, %0d ERRORS reads after the first edge out of reset, %0d errors held",
+             core_resets_done - resets_before, config_stream_writes - writes_before, total_reads, total_held);
+    require(core_resets_done - resets_before == 2 * HELD_RESETS, "COUNT_CLEAR resets applied");
+    require(total_reads >= 2 * HELD_RESETS * 12, "ERRORS reads after the COUNT_CLEAR resets");
+    write_config(2'b00);
+    check_registers("after the COUNT_CLEAR resets");
+    gen_on = saved_gen;
+    ring_background_percent = saved_background;
+    error_commit_percent = saved_commit_percent;
+    error_lookup_percent = saved_lookup_percent;
   endtask
 
   task automatic test_reset_ring();
