@@ -73,7 +73,7 @@ foreach side {xMin yMin xMax yMax} {
 
 # UTILIZATION
 # Standard cells and macros over the core, at the floorplan, where the
-# netlist is the synthesized one with its scan flops. Tap and end cells are
+# netlist is the synthesized one with its scan flops. Tap cells and fill are
 # left out. The outline is sized once, so the figure moves with the RTL until
 # it is frozen: 1 point either way is about 200 um2 of cells.
 proc utilization {block} {
@@ -82,7 +82,7 @@ proc utilization {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
