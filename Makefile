@@ -161,10 +161,13 @@ check-power-sources: $(BUILD)/power_sources.txt
 early: $(BUILD)/3_place.odb
 	signoff run signoff/spc.toml --early $(BUILD)/3_place.odb
 
-image: runs/spc_place.png
+image: runs/spc_place.png runs/spc_final.png
 
 runs/spc_place.png: $(BUILD)/3_place.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(BUILD)/3_place.def $@
+
+runs/spc_final.png: $(BUILD)/6_final.odb flow/image.py
+	$(PYTHON_EXE) flow/image.py $(BUILD)/6_final.def $@
 
 clean:
 	rm -rf $(BUILD)

@@ -7,3 +7,4 @@ shadow_128,2026-12-22,594195f,3_place,+81.6,0,-9.8,not measured,not routed,5498 
 cts_sram_lead,2026-12-22,"594195f, clock stage uncommitted",4_cts (SRAM lead 34 to 50 ps at SS),+59.2,0,+9.3,not routed,not routed,5915 cells + 6001 SRAM
 route_first,2026-12-22,"b6388da with the SLVT slew stage",6_final and full sign-off (open: ir VDD 2.25%; electrical 324 ps at FF; record),+41.8 (sign-off; +0.8 at global route),0,+0.7 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5940 cells + 6001 SRAM
 mesh_rebuild,2026-12-23,"69d18ef (RTL b3efbe4)",6_final and full sign-off (SIGNOFF PASS; SRAM lead 48 to 86 ps at SS),+7.3 (sign-off shift; +43.8 func; +2.2 at global route),0,+1.7 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",6095 cells + 6001 SRAM
+signoff_pass,2026-12-23,"41067bd (RTL b3efbe4, bench 92c8407)",6_final and full sign-off (SIGNOFF PASS; SRAM lead 74 to 91 ps at SS),+24.2 (sign-off shift; +34.9 func; +3.3 at global route),0,+7.8 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",6078 cells + 6001 SRAM

@@ -4,46 +4,47 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 
 ![routed SPC](runs/spc_final.png)
 
-The design is **not signed off**. The last whole sign-off run (`signoff run signoff/spc.toml`, both modes, SS, TT and FF, on the routed database of commit b6388da with the slew stage of 97fde17) ended in SIGNOFF OPEN: 26 checks passed, and the three that failed are listed in signoff/pending and under Status. Every figure below comes from that run unless the row says otherwise.
+The routed layout is signed off: the whole sign-off run (`signoff run signoff/spc.toml`, both modes, SS, TT and FF, extracted parasitics) on the database that `make` builds at commit 41067bd, with the RTL frozen at b3efbe4 and the bench of 92c8407, ended **SIGNOFF PASS** with 29 checks passed and nothing pending. A second run with `--record` on a clean tree at 92c8407 gave the same figures and wrote runs/signoff.csv (runs/signoff_pass.rst, runs/signoff_pass.txt). Every figure below comes from that run unless the row says otherwise. The B revision is not built yet.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 1.111 ns, 5% OCV, 33 ps uncertainty | slack >= 0 | +41.8 ps (func), +125.6 ps (shift) | sign-off run, b6388da |
-| hold at FF and TT, 8 ps uncertainty | slack >= 0 | +0.7 ps at FF, +5.5 ps at TT | sign-off run, b6388da |
+| setup at SS, 1.111 ns, 5% OCV, 33 ps uncertainty | slack >= 0 | +34.9 ps (func), +24.2 ps (shift) | sign-off run |
+| hold at FF and TT, 8 ps uncertainty | slack >= 0 | +7.8 ps at FF, +16.0 ps at TT | sign-off run |
 | lookup latency | 5 cycles | 5 cycles, every outcome | bench `+test=workload`, sign-off goals |
 | lookups per cycle, no conflicts | 3.0 | 3.000 | bench `+test=workload`, sign-off goals |
 | walker writes per cycle | 1.0 | 1.000 | bench `+test=workload`, sign-off goals |
-| instances | about 48,000 | 48,162 standard cells without fill, plus 16 macros | flow report, b6388da |
-| utilization at the floorplan | 52% | 52.8% (54.8% routed) | flow report and sign-off run, b6388da |
-| aspect | 1.7 | 1.700 (die 198.288 x 116.64 um) | sign-off run, b6388da |
-| SLVT share | at most 28% | 0.32% (154 cells) | `scripts/check_vt.tcl`, b6388da |
-| static IR drop | 2% per rail | **2.25% on VDD (fail)** | sign-off run, b6388da |
-| slew at FF | Liberty limit 320 ps | **324.3 ps on 3 pins of one net (fail)** | sign-off run, b6388da |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block, LVS clean, 0 router markers | sign-off run, b6388da |
+| instances | about 48,000 | 51,645 standard cells without fill (47,427 in sign-off's count, without taps and tie cells), plus 16 macros | flow report and sign-off run |
+| utilization at the floorplan | 52% | 52.85% (55.4% routed, without fill) | `scripts/check_floorplan.tcl` |
+| aspect | 1.7 | 1.700 (die 198.288 x 116.64 um) | `scripts/check_floorplan.tcl`, sign-off run |
+| SRAM clock lead at SS | 60 to 100 ps ahead of the register mean | 74.2 to 90.5 ps | `make clock-report` |
+| clock pin slew at TT | 60 ps | 23.6 ps at registers, 36.2 ps at SRAMs | `make clock-report` |
+| SLVT share | at most 28% | 0.35% (181 cells) | `scripts/check_vt.tcl` |
+| static IR drop | 2% per rail | 0.98% VDD (6.8 mV), 0.82% VSS | sign-off run |
+| slew, capacitance, fanout | Liberty limits | pass | sign-off run |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block, LVS clean, 0 router markers | sign-off run |
 | coverage | 90% lines and branches | 100% and 100%, with the bypass path excluded | sign-off run |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off run |
-| power, workload at TT | | 60.1 mW (42.6 mW in the macros) | sign-off run, b6388da |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off run |
+| power, workload at TT | | 60.4 mW (42.7 mW in the macros) | sign-off run |
+
+Timing through the SRAMs uses the macro's typical view with 10% derates, so those paths are estimates.
 
 ## Status
 
 Closed:
-- Specification, interface, integration notes and design review (doc/), protocol models (model/), RTL, testbench and reference model.
-- Constraints for `func` and `shift`, and the flow from RTL to a routed, filled GDS at full size.
-- Function, logic (equivalence, RTL match, structure, crossings), timing (slack, clocks, SDC, constraints, exceptions), placement, routing, grid, power, DRC and LVS checks of the sign-off run.
-- Own checks: scan shift through all 17 chains on the routed netlist, four-state reset check, Vt mix, floorplan and scan targets.
+- Specification, interface, integration notes and design review (doc/), protocol models (model/), RTL, testbench and reference model. The RTL is frozen at b3efbe4 (runs/rtl_freeze.rst), after the fix for findings V1 and V2 of the design review.
+- Constraints for `func` and `shift`, and the flow from RTL to a routed, filled GDS at full size, with hand-off views (`make views`: abstract LEF, netlists, SPEF, SDC and a timing model for each corner).
+- The whole sign-off run passes. Own checks pass: scan shift through all 17 chains on the routed netlist, four-state reset check, Vt mix, floorplan and scan targets, power feed points on the M9 straps, and each check's rejection of a bad input.
 
 Open:
-- Static drop on VDD is 2.25% against 2%, at the bank clock gates in the north-west corner, the point farthest from a VDD feed. The M8 and M9 mesh must be denser there.
-- Slew at FF on three pins of one net (a BUFx10 with 48 loads) is 324 ps against 320 ps. It needs a split of the net ahead of detailed routing.
+- The B revision ECO (spc_b, eco/) is not started.
+- The hand-off views were written but not used in a top-level timing run.
 
-The first two are in signoff/pending with their figures, and a recorded run (`--record`, runs/signoff.csv) holds the main figures of this layout. The rest are open work:
-
-- The hold margin at FF is +0.7 ps, on a scan input port with a zero input delay into the first flop of chain 7, which flat timing at the top can take away.
-- Finding V1 of doc/design_review.rst: after a core reset, ERRORS reads can be up to 13.6 ring periods old against the specified 12. The RTL fix is not made, so the RTL is not frozen.
-- The spare flops are now clocked when they are created (commit after b6388da), so the placement of HEAD differs slightly from the routed database of b6388da, which was not rebuilt.
-- The B revision ECO.
+Known weaknesses:
+- Three mutants survive: a pending bit left set beside a member bit (no port reads it), the write queue's queue-full term (unreachable in the base revision), and the ring node's configuration-dirty flag held at 1 (a resend of the same value changes no state that we found at a port).
+- The worst setup path in shift mode is the test-mode reset bypass from `rst_n` into an SRAM address pin (+24.2 ps against a 1.111 ns bound). The flow repairs with the functional constraints, where `test_mode` is 0, so it does not see that path.
+- 5,000 hold buffers, most of them on scan shift paths, take the cell count about 8% over the planned 48,000.
 
 The block is flat, so flat timing across a hierarchy is the block's own timing.
 
@@ -70,8 +71,11 @@ Tools: Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Ve
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement into build/spc/ |
 | `make route gds` | clock tree, routing, fill and GDS |
+| `make views` | hand-off views of the routed block, one corner a session |
+| `make signoff` | the whole sign-off run and the own checks on a full rebuild (hours, outside CI) |
+| `make clock-report` | insertion, skew and SRAM clock lead at SS, TT and FF after `make signoff` |
 | `make check-scan` | scan shift simulation of the routed netlist through every chain |
-| `make ci` | the CI run: `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` and the own checks |
+| `make ci` | the CI run: `signoff run --only lock,design,bench,coverage,mutants,goals`, the flow through global placement with its checks, `signoff run --early` and the own checks |
 | `make check-xprop` | four-state simulation in Icarus: no control output unknown after reset |
 | `make model` | the Murphi models (outside CI) |
 
