@@ -31,6 +31,7 @@ signoff_verdict() {
 }
 
 step "signoff function" signoff_verdict signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function
+step "B revision function" signoff_verdict bash -c "make eco-rtl && signoff run signoff/spc_b.toml --only design,bench,coverage,mutants --out build/signoff/ci-b-function"
 step "flow to global placement" make gpl-check
 step "signoff early" signoff_verdict signoff run signoff/spc.toml --early build/spc/3_place_gp.odb
 step "floorplan and scan targets" make check-floorplan
