@@ -4,7 +4,7 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 
 ![routed SPC](runs/spc_final.png)
 
-The routed layout is signed off: the whole sign-off run (`signoff run signoff/spc.toml`, both modes, SS, TT and FF, extracted parasitics) on the database that `make` builds at commit 41067bd, with the RTL frozen at b3efbe4 and the bench of 92c8407, ended **SIGNOFF PASS** with 29 checks passed and nothing pending. A second run with `--record` on a clean tree at 92c8407 gave the same figures and wrote runs/signoff.csv (runs/signoff_pass.rst, runs/signoff_pass.txt). Every figure below comes from that run unless the row says otherwise. The B revision is not built yet.
+The routed layout is signed off: the whole sign-off run (`signoff run signoff/spc.toml`, both modes, SS, TT and FF, extracted parasitics) on the database that `make` builds at commit 41067bd, with the RTL frozen at b3efbe4 and the bench of 92c8407, ended **SIGNOFF PASS** with 29 checks passed and nothing pending. A second run with `--record` on a clean tree at 92c8407 gave the same figures and wrote runs/signoff.csv (runs/signoff_pass.rst, runs/signoff_pass.txt). Every figure below comes from that run unless the row says otherwise. The B revision's RTL change is written and passes its bench runs; its layout is not built yet.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Closed:
 - The whole sign-off run passes. Own checks pass: scan shift through all 17 chains on the routed netlist, four-state reset check, Vt mix, floorplan and scan targets, power feed points on the M9 straps, and each check's rejection of a bad input.
 
 Open:
-- The B revision ECO (spc_b, eco/) is not started.
+- The B revision: its RTL change (eco/spc_b.patch, `make eco-rtl`) passes the 12 bench runs with `+revision=b` at 100% line and branch coverage and runs in CI (runs/eco_b_rtl.rst). The ECO script on the routed base database, its proof against the patched RTL and the sign-off of `signoff/spc_b.toml` are not done.
 - The hand-off views were written but not used in a top-level timing run.
 
 Known weaknesses:
@@ -71,11 +71,12 @@ Tools: Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Ve
 |---|---|
 | `make place` | synthesis, floorplan, power grid and placement into build/spc/ |
 | `make route gds` | clock tree, routing, fill and GDS |
+| `make eco-rtl` | the B revision's RTL: eco/spc_b.patch applied to a copy in build/spc_b/rtl |
 | `make views` | hand-off views of the routed block, one corner a session |
 | `make signoff` | the whole sign-off run and the own checks on a full rebuild (hours, outside CI) |
 | `make clock-report` | insertion, skew and SRAM clock lead at SS, TT and FF after `make signoff` |
 | `make check-scan` | scan shift simulation of the routed netlist through every chain |
-| `make ci` | the CI run: `signoff run --only lock,design,bench,coverage,mutants,goals`, the flow through global placement with its checks, `signoff run --early` and the own checks |
+| `make ci` | the CI run: `signoff run --only lock,design,bench,coverage,mutants,goals`, the same function checks of the B revision, the flow through global placement with its checks, `signoff run --early` and the own checks |
 | `make check-xprop` | four-state simulation in Icarus: no control output unknown after reset |
 | `make model` | the Murphi models (outside CI) |
 
