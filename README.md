@@ -59,7 +59,8 @@ The block is flat, so flat timing across a hierarchy is the block's own timing.
 | flow/ | Tcl flow on Yosys and OpenROAD, one file per stage |
 | scripts/ | the project's own checks and the CI driver |
 | tests/ | the four-state reset check |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | sign-off configurations (spc and spc_b), locked limits and open items |
+| eco/ | the B revision's RTL change as a patch |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table, run records, layout pictures |
 
