@@ -84,3 +84,10 @@ min = 1.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 5
+
+# OUTLINE
+# Fixed at RTL freeze: die 198.288 x 116.64 um, 1.7 to 1, 52% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 23128.0
+max = 23128.7
