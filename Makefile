@@ -106,33 +106,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.inputs
 
 gds: $(BUILD)/6_final.gds
 
-# B REVISION
-# The frozen RTL with the B change applied to a copy. signoff/spc_b.toml
-# reads it through design_b.json.
-SPC_B := build/spc_b
-$(SPC_B)/rtl/.patched: $(RTL) eco/spc_b.patch
-	rm -rf $(SPC_B)/rtl
-	mkdir -p $(SPC_B)
-	cp -r rtl $(SPC_B)/rtl
-	patch -s -p1 -d $(SPC_B) < eco/spc_b.patch
-	touch $@
-
-.PHONY: eco-rtl
-eco-rtl: $(SPC_B)/rtl/.patched
-
-# HAND-OFF VIEWS
-# Abstract, netlists, SPEF, SDC and a timing model for each corner, one
-# corner a session. TT and FF read the SPEF that the SS session extracts.
-VIEWS := $(BUILD)/views
-$(VIEWS)/spc_SS.lib: $(BUILD)/6_final.odb flow/views.tcl $(SETUP) $(SDC)
-	VIEW_CORNER=SS $(OPENROAD) flow/views.tcl > $(LOGS)/views_SS.log 2>&1 || { tail -20 $(LOGS)/views_SS.log; exit 1; }
-
-$(VIEWS)/spc_%.lib: $(VIEWS)/spc_SS.lib
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
-
-.PHONY: views
-views: $(VIEWS)/spc_SS.lib $(VIEWS)/spc_TT.lib $(VIEWS)/spc_FF.lib
-
 # SIGN-OFF
 # The whole run and the own checks, outside CI. It takes hours.
 signoff: $(BUILD)/6_final.gds views
@@ -189,6 +162,8 @@ clean:
 FORCE:
 
 include scripts/checks.mk
+include scripts/eco.mk
+include scripts/views.mk
 
 # CI
 .PHONY: ci
