@@ -4,6 +4,9 @@ if {[info exists ::env(SHADOW_ENTRIES)]} {
   set shadow_entries $::env(SHADOW_ENTRIES)
 }
 source flow/spc_setup.tcl
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_files [lsort [glob $::env(RTL_DIR)/*.sv]]
+}
 set output $::env(SYNTH_OUT)
 set report_dir [file dirname $output]
 
