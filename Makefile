@@ -11,6 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 SETUP := flow/spc_setup.tcl flow/lib.tcl
+STAGE_CHECKS := flow/repair.tcl flow/modes.tcl flow/mode_check.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place_gp place cts route gds signoff early gpl-check check-floorplan image clean FORCE
@@ -73,26 +74,26 @@ place: $(BUILD)/3_place.odb
 
 # SCAN CHAINS AND CLOCK TREE
 $(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/scan.tcl $(SETUP) $(SDC))
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/scan.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 \
 	  || { tail -20 $(LOGS)/4_cts.log; exit 1; }
-	@grep "^stage=" $(LOGS)/4_cts.log
+	@grep -E "^(stage=|modes:)" $(LOGS)/4_cts.log
 
 cts: $(BUILD)/4_cts.odb
 
 # ROUTING, FILL AND SLEW ON EXTRACTED WIRES
 $(BUILD)/6_final.inputs: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/slew.tcl $(SETUP) $(SDC))
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/slew.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs
 	$(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_route.log; exit 1; }
-	@grep "^stage=" $(LOGS)/6_route.log
+	@grep -E "^(stage=|modes:)" $(LOGS)/6_route.log
 	$(OPENROAD) flow/slew.tcl > $(LOGS)/6_slew.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_slew.log; exit 1; }
-	@grep "^slew:" $(LOGS)/6_slew.log
+	@grep -E "^(slew:|modes:)" $(LOGS)/6_slew.log
 
 route: $(BUILD)/6_final.odb
 

@@ -1,5 +1,7 @@
 source flow/spc_setup.tcl
 source flow/lib.tcl
+source flow/repair.tcl
+source flow/modes.tcl
 open_stage 3_place
 set_dont_use $repair_dont_use
 
@@ -181,6 +183,9 @@ foreach {buffer gates} $channel_buffers {
   }
 }
 
+# SCAN ORDER
+order_chains_by_clock
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean arrival. scan_en is
 # left free, so the shift paths between neighbours on a chain get hold
@@ -198,7 +203,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -207,3 +212,4 @@ global_connect
 
 save_stage 4_cts
 report_stage 4_cts
+check_modes 4_cts

@@ -1,16 +1,13 @@
 source flow/spc_setup.tcl
 source flow/lib.tcl
+source flow/repair.tcl
+source flow/modes.tcl
 
-# The SDC reads the port budgets from the built tree. scan_en stays free for
-# the shift paths' hold, as in the clock stage.
-set ::clock_tree_built 1
-open_stage 4_cts
-unset_case_analysis [get_ports scan_en]
-
-# The scan inputs' hold counts from the register mean arrival, which moved by
-# up to 18 ps between the estimated and the extracted tree, and the first
-# routed layouts kept under 2 ps of it. Repair sees those inputs 30 ps early.
-set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports {scan_in[*]}]
+set_thread_count $threads
+read_libraries
+read_db $build_dir/4_cts.odb
+set_parasitics
+set_routing
 set_dont_use $repair_dont_use
 set reports $build_dir/reports
 file mkdir $reports
@@ -19,6 +16,19 @@ file mkdir $reports
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# The SDC counts the port budgets from the registers' mean clock arrival when
+# it is read, so it is read once the routed clock nets have their estimate.
+# scan_en stays free for the shift paths' hold, as in the clock stage.
+set ::clock_tree_built 1
+read_sdc constraints/spc_func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# The scan inputs' hold counts from the register mean arrival, which moved by
+# up to 18 ps between the estimated and the extracted tree, and the first
+# routed layouts kept under 2 ps of it. Repair sees those inputs 30 ps early.
+set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports {scan_in[*]}]
 report_stage 5_global_route_first
 
 # REPAIR AFTER GLOBAL ROUTE
@@ -29,7 +39,7 @@ global_route -end_incremental -congestion_report_file $reports/5_congestion_repa
 estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt
@@ -37,6 +47,7 @@ estimate_parasitics -global_routing
 report_stage 5_global_route
 
 save_stage 5_global_route
+check_modes 5_global_route
 
 # FILL
 # Every row is filled before detailed routing, so the router sees the fill.

@@ -146,6 +146,7 @@ foreach inst [$block getInsts] {
 }
 
 # CORE CHAINS
+set scan_chains {}
 # The core flops are cut into 16 strips of equal count from west to east, and
 # the strips go to the chains in the order of their pins along the south edge.
 set core_flops [lsort -integer -index 1 [lmap inst [dict get $domains clk] {list $inst {*}[location $inst]}]]
@@ -166,12 +167,14 @@ for {set strip 0} {$strip < $chains} {incr strip} {
   lassign [lindex $pins $strip] index x input output
   set chain [settle_end [serpentine $flops]]
   stitch $chain $input $output scan_chain_$index
+  lappend scan_chains scan_chain_$index $chain
   puts "scan chain $index: [llength $chain] flops"
 }
 
 # RING CHAIN
 set chain [settle_end [serpentine [dict get $domains ring_clk]]]
 stitch $chain [$block findBTerm scan_ring_in] [$block findBTerm scan_ring_out] scan_chain_ring
+lappend scan_chains scan_chain_ring $chain
 puts "scan chain ring: [llength $chain] flops"
 
 # The tie cell that held the outputs low is left with no load.
@@ -180,4 +183,72 @@ foreach net [lsort -unique $tied_nets] {
     odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
     odb::dbNet_destroy $net
   }
+}
+
+# ORDER BY CLOCK ARRIVAL
+# Once the tree is built, each chain keeps its flops and pins but is stitched
+# again leaf by leaf, the leaves in falling order of clock arrival and the
+# flops of a leaf likewise. Every shift path then launches no earlier than it
+# captures, so shift hold needs no buffers. A serpentine across the leaves
+# would put neighbours on different leaves with up to 60 ps of skew.
+proc order_chains_by_clock {} {
+  global scan_chains
+  set wire_added 0.0
+  foreach {name chain} $scan_chains {
+    set leaves {}
+    foreach flop $chain {
+      dict lappend leaves [[$flop findITerm CLK] getNet] [list $flop [clock_arrival $flop]]
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+      set sum 0.0
+      foreach member $members {
+        set sum [expr {$sum + [lindex $member 1]}]
+      }
+      lappend groups [list [expr {$sum / [llength $members]}] [lsort -real -decreasing -index 1 $members]]
+    }
+    set ordered {}
+    foreach group [lsort -real -decreasing -index 0 $groups] {
+      foreach member [lindex $group 1] {
+        lappend ordered [lindex $member 0]
+      }
+    }
+    set ordered [settle_end $ordered]
+    set wire_added [expr {$wire_added + [chain_length $ordered] - [chain_length $chain]}]
+    restitch $name $ordered
+    puts "scan chain $name: [llength $ordered] flops on [dict size $leaves] leaves"
+  }
+  puts [format "scan chains ordered by clock arrival: %.0f um of scan wire added" $wire_added]
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc chain_length {chain} {
+  global dbu
+  set length 0.0
+  set previous ""
+  foreach flop $chain {
+    set point [location $flop]
+    if {$previous ne ""} {
+      set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    }
+    set previous $point
+  }
+  return [expr {$length / $dbu}]
+}
+
+proc restitch {name chain} {
+  global block
+  set previous [$block findNet ${name}_in]
+  foreach flop $chain {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set output_buffer [[$block findInst ${name}_out_buffer] findITerm A]
+  $output_buffer disconnect
+  $output_buffer connect $previous
 }

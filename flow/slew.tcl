@@ -1,5 +1,6 @@
 source flow/spc_setup.tcl
 source flow/lib.tcl
+source flow/modes.tcl
 set ::clock_tree_built 1
 open_stage 6_final
 
@@ -51,3 +52,4 @@ puts "slew: $swapped drivers swapped to SLVT"
 odb::write_db $routed $build_dir/6_final.odb.tmp
 file rename -force $build_dir/6_final.odb.tmp $build_dir/6_final.odb
 odb::write_def $routed_block $build_dir/6_final.def
+check_modes 6_final

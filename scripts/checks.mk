@@ -104,3 +104,23 @@ check-vt-selftest: build/spc/6_final.odb
 .PHONY: check-floorplan-final
 check-floorplan-final: build/spc/6_final.odb
 	CHECK_DATABASE=$< REQUIRE_CHAINS=1 openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(FAIL|PASS|note)|utilization|aspect"; exit $${PIPESTATUS[0]}
+
+# MODE CHECK
+# The stage check must stop a stage on a shift-mode bound tightened from
+# 1,111 to 1,000 ps, which the test-mode reset bypass into the SRAMs misses.
+MODES_DIR := build/selftest/modes
+
+.PHONY: check-modes-selftest
+check-modes-selftest: build/spc/4_cts.odb
+	rm -rf $(MODES_DIR)
+	mkdir -p $(MODES_DIR)
+	cp $< $(MODES_DIR)/4_cts.odb
+	sed 's/^set crossing_bound 1111$$/set crossing_bound 1000/' constraints/spc_common.sdc > $(MODES_DIR)/spc_common.sdc
+	grep -q "^set crossing_bound 1000$$" $(MODES_DIR)/spc_common.sdc
+	cp constraints/spc_shift.sdc $(MODES_DIR)/
+	CHECK_SDC_shift=$(MODES_DIR)/spc_shift.sdc openroad -no_init -exit scripts/stop_stage.tcl > $(MODES_DIR)/stop_stage.log 2>&1
+	grep -E "^(modes:|FAIL|PASS|stopped)" $(MODES_DIR)/stop_stage.log
+	grep -q "^FAIL 4_cts shift: negative slack" $(MODES_DIR)/stop_stage.log
+	grep -q "^PASS 4_cts func" $(MODES_DIR)/stop_stage.log
+	test -f $(MODES_DIR)/4_cts.stopped.odb -a ! -f $(MODES_DIR)/4_cts.odb
+	@echo "the stage check stopped the clock stage on the tightened shift bound"
