@@ -128,6 +128,10 @@ Scan
 
 Scan is full and mux-D, with 16 chains on ``clk`` and one on ``ring_clk``, stitched by placement after the flip-flops have been swapped for their scan twins. No chain crosses a clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. ``shift`` runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` at 1, and ``func`` holds both at 0.
 
+The core flip-flops are cut into 16 strips of equal count from west to east, one for each chain, so the chains differ by at most one flip-flop. Once the clock tree is built, each chain is stitched again leaf by leaf, with the leaves in falling order of clock arrival and the flip-flops of a leaf likewise. A shift path then never captures later than it launches. With a serpentine order inside the strip, half the neighbours sat on different leaves, up to 60 ps apart.
+
+Hold is repaired with a margin of 20 ps on functional paths, because the worst of them moved by about 9 ps between the global-route estimate and extraction. Shift paths run over a few microns of wire between flip-flops on one leaf or on a leaf clocked no later, so they are repaired to 10 ps. At zero skew their hold slack is about 19.5 ps at FF, so a single 20 ps margin had given almost every one of them a buffer (runs/hold_repair.rst).
+
 Floorplan
 ---------
 

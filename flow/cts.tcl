@@ -189,10 +189,12 @@ order_chains_by_clock
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean arrival. scan_en is
 # left free, so the shift paths between neighbours on a chain get hold
-# repair too.
+# repair too. test_mode is left free as well, so repair also sees the
+# test-mode reset bypass from rst_n, which shift mode bounds to one core
+# period like the functional reset path.
 set ::clock_tree_built 1
 read_sdc constraints/spc_func.sdc
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # The scan inputs' hold counts from the register mean arrival, which moved by
 # up to 18 ps between the estimated and the extracted tree, and the first

@@ -20,10 +20,10 @@ estimate_parasitics -global_routing
 # CONSTRAINTS
 # The SDC counts the port budgets from the registers' mean clock arrival when
 # it is read, so it is read once the routed clock nets have their estimate.
-# scan_en stays free for the shift paths' hold, as in the clock stage.
+# scan_en and test_mode stay free, as in the clock stage.
 set ::clock_tree_built 1
 read_sdc constraints/spc_func.sdc
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # The scan inputs' hold counts from the register mean arrival, which moved by
 # up to 18 ps between the estimated and the extracted tree, and the first
