@@ -34,6 +34,8 @@ Walker rules
 * Before a slot is given to another page, its old contents must be invalidated with an all-ones mask and that invalidate acknowledged. Otherwise a store that was permitted in the old page keeps a pointer that no later invalidate of the page can find.
 * A partial invalidate leaves the slot invalid. The next fill writes the page's whole vector again.
 
+The rules are the same in the B revision. Its write queue yields a bank to the lookups, so a fill is written, and acknowledged, up to four cycles later than in the base, and ``walker_req_ready`` falls more often under heavy lookup traffic. A walker that keeps to the rules above needs no change.
+
 Ring
 ----
 
@@ -42,13 +44,13 @@ The ring node answers reads and writes addressed to ``ring_node_id`` and forward
 Pin order
 ---------
 
-Pins are placed by edge and in bus order, lowest bit first, read from the south-west corner counterclockwise for the east edge and clockwise for the north edge.
+Pins are placed by edge, in the groups below, on M4 on the west and east edges and on M5 on the north and south edges. Within an edge the pin placer chose the order, so it is not bus order, and the written order below is the one that binds.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins, in order
+     - pins
    * - west
      - ``lookup0_*``, ``lookup1_*``, ``lookup2_*``
    * - east
@@ -58,4 +60,130 @@ Pins are placed by edge and in bus order, lowest bit first, read from the south-
    * - south
      - ``ring_*``, ``scan_*``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode``
 
-The written pin order for each revision is part of the hand-off views.
+The written pin order of each revision is part of the hand-off views (``spc_pin_order.csv``, ``spc_b_pin_order.csv``), made by scripts/pin_order.tcl from the routed database. Each row gives the port, its direction, its edge, its place along the edge, the layer and the pin centre in um. West and east pins are counted from the south, north and south pins from the west. The base has 75 pins on the west edge, 54 on the north, 194 on the east and 145 on the south. The B revision must keep the base's order exactly (``[frozen] pin_order`` in signoff/spc_b.toml), and ``make views-all`` compares the two files.
+
+Power feed points
+-----------------
+
+VDD and VSS are pins on the block's M9 straps (1.6 um wide, 7.2 um pitch for each rail pair), and the chip feeds them only from its bumps. We assume bumps on a 50 um grid for each rail, VDD and VSS staggered by 25 um, with a VSS bump on the block's lower left corner. Each bump whose 16 um pad lies over the block reaches the M9 straps of its rail under the pad, at up to three points on each strap. That gives 60 VDD points from eight bumps and 99 VSS points from fifteen. The points are listed under ``power.sources`` in signoff/spc.toml and signoff/spc_b.toml, generated from the floorplan by flow/power_sources.tcl. A chip whose bumps sit elsewhere must run the drop analysis again, because the 0.98% VDD drop of the sign-off run holds only for these points. The B revision has the same grid and the same points.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base revision into build/spc/views, ``make views-b`` those of the B revision into build/spc_b/views (after the ECO has written build/spc_b/6_final.odb), and ``make views-all`` both, with the pin order compared. The file names start with the revision (``spc`` or ``spc_b``), while the cell, the LEF macro and the netlist module are ``spc`` in both, so that either revision drops into the same instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - used for
+   * - ``spc.gds``
+     - copy of the routed, filled GDS
+     - chip merge, DRC and LVS
+   * - ``spc.lef``
+     - abstract with the pins, the M9 supply straps and the obstructions
+     - floorplan, placement and routing of the chip
+   * - ``spc_pin_order.csv``
+     - edge, order, layer and position of every pin
+     - chip floorplan and the neighbours' pin plans
+   * - ``spc_SS.lib``, ``spc_TT.lib``, ``spc_FF.lib``
+     - timing model of each corner, with supplies as pg_pin
+     - chip timing with the block as one cell
+   * - ``spc.v``, ``spc_pg.v``
+     - routed netlist, without and with supplies
+     - flat chip timing, and chip LVS
+   * - ``spc.spef``
+     - extracted parasitics of the routed block
+     - flat chip timing, at every corner
+   * - ``spc_func.sdc``, ``spc_shift.sdc``
+     - the block's constraints as read, for both modes
+     - timing the block alone on its netlist and SPEF
+
+Each timing model is written in a session of its own, one corner loaded, because with several corners the fast model takes the slow clock-to-output. The constraints are read without ``set_driving_cell`` for the model, so that the driver of the clock port is not counted into every arc.
+
+The kit's extraction rules hold one process model, so there is no separate slow or fast RC, and one SPEF serves SS, TT and FF. The views' SPEF equals sign-off's extraction of the same database, apart from the date and the hierarchy divider.
+
+OpenROAD's ``write_timing_model`` sets the SDC's derates aside, so its setup and hold values are nominal. On the signed-off database they were 20 to 30 ps optimistic at SS against the flat block, at every input. flow/views.tcl times the block with and without the derates and moves each input's setup and hold values by the difference in its required times. The reset inputs, which are bounded by ``set_max_delay -ignore_clock_latency``, get the delay from the pin to the synchronizer plus its setup (68.0 ps rising at SS for ``rst_n``), so that the same bound at the chip holds them to the block's time. Without this the model gave ``rst_n`` 248 ps too much slack.
+
+Clock latency at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of spc_func.sdc count from the register nearest the mean clock arrival, which lies inside the block. A chip that times the block as one cell must count from the clock pin instead and add that register's arrival. The model's clock pins carry the earliest and latest arrival over all sinks (``min_clock_tree_path``, ``max_clock_tree_path``) for balancing the chip's tree. Figures from ``make views`` and ``make check-views`` on the signed-off base database (the one of runs/signoff_pass.rst), without a driver at the clock port for the model and with the BUFx4 driver of the SDC for the reference register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` reference register, early to late
+     - ``clk`` sinks in the model, rise
+     - ``ring_clk`` reference register, early to late
+     - ``ring_clk`` sinks in the model, rise
+   * - SS
+     - 267.0 to 304.3 ps
+     - 151.9 to 271.9 ps
+     - 84.1 to 97.6 ps
+     - 78.2 to 85.5 ps
+   * - TT
+     - 191.4 to 218.0 ps
+     - 117.4 to 206.8 ps
+     - 62.5 to 72.4 ps
+     - 58.8 to 64.8 ps
+   * - FF
+     - 155.6 to 176.7 ps
+     - 97.1 to 169.2 ps
+     - 50.3 to 57.9 ps
+     - 48.0 to 53.1 ps
+
+The earliest ``clk`` sink arrives well ahead of the registers, and the SRAM clock pins lead the register mean on purpose (doc/specification.rst). The chip's tree should therefore be balanced to the reference register's arrival, not to ``min_clock_tree_path``.
+
+Checking the models
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` compares each corner's model with the flat block. The flat block is the routed netlist with the views' SPEF and spc_func.sdc at that corner. The model is the Liberty cell in a one-instance wrapper with the same SDC, in which each port delay that counts from the reference register is moved by that register's arrival in the flat block (late for ``-max``, early for ``-min``). For every port the check compares the setup and hold slack, which covers the inputs' setup and hold and the outputs' clock-to-output. It fails on a port missing on either side, on a slack that is not a number, or on a difference beyond the tolerance. ``make check-views-selftest`` moves the setup values of ``lookup0_valid`` by 30 ps in a copy of the SS model and must see the check fail on that port.
+
+The tolerance is 8 ps, from two effects that the model cannot carry:
+
+* The model's clock pin holds the clock net as one capacitance (16.2 fF), where the flat block's driver sees the extracted net. The driver came out 7.0 ps faster in the wrapper at SS, and that moves every clocked port alike.
+* The setup and hold values are scalar, so the input slew at a port counts only through the port's capacitance (under 1 ps with the SDC's BUFx4).
+
+At hold of an output the check allows, on top of the 8 ps, the spread between the earliest and latest nominal arrival at that output in the flat block. The model has one clock-to-output arc, the latest, so it cannot show the earliest arrival. The spread reaches 22.6 ps at SS, 15.6 ps at TT and 12.3 ps at FF (``scan_out[13]``), and a chip timed with the model must keep that much hold margin at the block's outputs.
+
+Results of ``make views check-views check-views-selftest`` on the signed-off base database, one core, 5 minutes 15 seconds in all (model less flat block, in ps, over 228 inputs and 236 outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output setup
+     - output hold
+     - verdict
+   * - SS
+     - -1.3 to +3.7
+     - -0.1 to +2.2
+     - +4.3 to +5.7
+     - +2.3 to +15.6
+     - PASS
+   * - TT
+     - +0.4 to +4.1
+     - -3.4 to +0.7
+     - -0.2 to +3.7
+     - +1.9 to +14.9
+     - PASS
+   * - FF
+     - +0.4 to +4.2
+     - -3.9 to +0.2
+     - -1.5 to +2.5
+     - +1.6 to +12.7
+     - PASS
+
+Every one of the 468 ports was found on both sides. The clock ports are compared as clocks and ``scan_en`` and ``test_mode`` as constants, and the two reset inputs have no hold check. The self-test's damaged model failed with ``FAIL port lookup0_valid setup slack: flat block 449.1 ps, model 420.2 ps, -28.9 ps beyond 8.0``.
+
+B revision
+----------
+
+The B revision (``spc_b``) is an ECO on the routed base database. Its write grant yields to the lookups of the same bank unless the queue holds six or more entries or the head has been refused four times (doc/interface.rst). The ports, the pins and their order, the outline, the supply grid and the clock tree are those of the base, held so by ``[frozen]`` in signoff/spc_b.toml, so the LEF, the pin order and the power feed points are interchangeable. Only the timing models, the netlists, the SPEF and the GDS differ, and they must be taken from build/spc_b/views.
+
+Its views and their check (``make views-b``, ``make check-views-b``) have not been run yet, because build/spc_b/6_final.odb does not exist yet. Until they have, the figures in this note are those of the base revision only.
