@@ -36,18 +36,28 @@ switch $stage {
 # CONSTRAINTS
 # The port budgets count from the registers' mean clock arrival when the SDC
 # is read, so it is read once the clock nets have their parasitics.
+#
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+# which in shift mode would leave every gated register and SRAM untimed and
+# out of that mean. The shift SDC's scan enable is therefore held on the scan
+# flops' SE pins instead, and the clock gates see it free, so their clocks
+# propagate as they do on silicon.
+if {$mode eq "shift"} {
+  rename set_case_analysis sdc_set_case_analysis
+  proc set_case_analysis {value objects} {
+    if {[llength $objects] == 1 && [get_full_name $objects] eq "scan_en"} {
+      set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
+      set objects [get_pins -of_objects $scan_flops -filter "name == SE"]
+      puts "mode check: scan_en held at $value on [llength $objects] scan flop SE pins"
+    }
+    sdc_set_case_analysis $value $objects
+  }
+}
 set ::clock_tree_built 1
 read_sdc $sdc
-
-# SHIFT MODE CLOCK GATES
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-# which would leave every gated register and SRAM untimed in shift mode. The
-# scan enable is held on the scan flops' SE pins instead, and the clock gates
-# see it free, so their clocks propagate as they do on silicon.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  rename set_case_analysis {}
+  rename sdc_set_case_analysis set_case_analysis
 }
 
 # SLACK
