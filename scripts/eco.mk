@@ -9,5 +9,76 @@ $(SPC_B)/rtl/.patched: $(RTL) eco/spc_b.patch
 	patch -s -p1 -d $(SPC_B) < eco/spc_b.patch
 	touch $@
 
-.PHONY: eco-rtl
+.PHONY: eco-rtl eco-synth eco
 eco-rtl: $(SPC_B)/rtl/.patched
+
+# The layout is an ECO on a copy of the routed base, which is never rebuilt
+# from here. The sessions run ECO_THREADS threads on ECO_CPUS.
+ECO_BASE ?= build/spc
+ECO_CPUS ?= 4-6
+ECO_THREADS ?= 3
+ECO_LOGS := $(SPC_B)/logs
+ECO_OPENROAD := ECO_BASE=$(ECO_BASE) ECO_THREADS=$(ECO_THREADS) taskset -c $(ECO_CPUS) openroad -no_init -exit
+
+define eco_stamp
+	@mkdir -p $(ECO_LOGS)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# SYNTHESIS
+# The base's script on the patched copy. This netlist is what the ECO is
+# proved against.
+$(SPC_B)/1_synth.inputs: $(SPC_B)/rtl/.patched FORCE
+	$(call eco_stamp,$(SPC_B)/rtl/*.sv flow/synth.tcl flow/spc_setup.tcl,SHADOW_ENTRIES=$(SHADOW_ENTRIES))
+
+$(SPC_B)/1_synth.v: $(SPC_B)/1_synth.inputs
+	TMPDIR=/tmp SYNTH_OUT=$@ RTL_DIR=$(SPC_B)/rtl SHADOW_ENTRIES=$(SHADOW_ENTRIES) taskset -c $(ECO_CPUS) yosys -c flow/synth.tcl \
+	  > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
+	@grep -A3 "Chip area for top module" $(SPC_B)/1_synth_stat.txt
+
+eco-synth: $(SPC_B)/1_synth.v
+
+# ECO, ROUTING AND FILL
+# The grant is timed on placement estimates in both modes, on the base and
+# on the patched placement, before the route.
+$(SPC_B)/6_final.inputs: FORCE
+	$(call eco_stamp,$(ECO_BASE)/6_final.odb flow/eco_b.tcl flow/eco_query.tcl flow/eco_timing.tcl $(SETUP) $(SDC))
+
+$(SPC_B)/6_final.odb: $(SPC_B)/6_final.inputs
+	$(ECO_OPENROAD) flow/eco_b.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
+	@grep -E "^(eco|grant):" $(ECO_LOGS)/6_eco.log
+	ECO_MODE=shift ECO_LABEL=base ECO_DATABASE=$(ECO_BASE)/6_final.odb $(ECO_OPENROAD) flow/eco_timing.tcl \
+	  > $(ECO_LOGS)/6_eco_timing_base_shift.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_timing_base_shift.log; exit 1; }
+	ECO_MODE=shift ECO_LABEL=eco ECO_DATABASE=$(SPC_B)/5_eco_place.odb $(ECO_OPENROAD) flow/eco_timing.tcl \
+	  > $(ECO_LOGS)/6_eco_timing_eco_shift.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_timing_eco_shift.log; exit 1; }
+	@grep -h "^grant:" $(ECO_LOGS)/6_eco_timing_base_shift.log $(ECO_LOGS)/6_eco_timing_eco_shift.log
+
+$(SPC_B)/6_final.def: $(SPC_B)/6_final.odb
+	@test -f $@
+
+# GDS
+$(SPC_B)/6_final_gds.inputs: $(SPC_B)/6_final.odb $(SPC_B)/6_final.def FORCE
+	$(call eco_stamp,$(SPC_B)/6_final.odb $(SPC_B)/6_final.def flow/gds.py)
+
+$(SPC_B)/6_final.gds: $(SPC_B)/6_final_gds.inputs
+	klayout -zz -r flow/gds.py -rd def_file=$(SPC_B)/6_final.def -rd gds_file=$@ > $(ECO_LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_gds.log; exit 1; }
+
+eco: $(SPC_B)/6_final.gds
+
+# GRANT ON EXTRACTED WIRES
+# The grant paths of the base and of the ECO, both modes, with the parasitics
+# that sign-off extracted from each (run the timing group on spc_b first).
+ECO_BASE_SPEF ?= $(ECO_BASE)/parasitics
+ECO_SPEF ?= build/eco_full/parasitics
+.PHONY: eco-timing
+eco-timing: $(SPC_B)/6_final.odb
+	@for mode in func shift; do \
+	  ECO_MODE=$$mode ECO_LABEL=base_routed ECO_DATABASE=$(ECO_BASE)/6_final.odb ECO_SPEF_DIR=$(ECO_BASE_SPEF) \
+	    $(ECO_OPENROAD) flow/eco_timing.tcl > $(ECO_LOGS)/eco_timing_base_$$mode.log 2>&1 || exit 1; \
+	  ECO_MODE=$$mode ECO_LABEL=eco_routed ECO_DATABASE=$< ECO_SPEF_DIR=$(ECO_SPEF) \
+	    $(ECO_OPENROAD) flow/eco_timing.tcl > $(ECO_LOGS)/eco_timing_eco_$$mode.log 2>&1 || exit 1; \
+	  grep -h "^grant:" $(ECO_LOGS)/eco_timing_base_$$mode.log $(ECO_LOGS)/eco_timing_eco_$$mode.log; \
+	done
