@@ -5,6 +5,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, png_file = sys.argv[1], sys.argv[2]
+# An optional third argument, x1,y1,x2,y2 in um, draws only that window, and
+# a fourth, comma-separated instance name prefixes, marks those cells.
+window = [float(value) for value in sys.argv[3].split(",")] if len(sys.argv) > 3 else None
+marked = tuple(sys.argv[4].split(",")) if len(sys.argv) > 4 else ()
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # READ
@@ -26,6 +30,7 @@ config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = False
 config.produce_routing = True
+config.instance_property_name = 1
 config.produce_special_routing = True
 
 layout = db.Layout()
@@ -40,11 +45,14 @@ picture.dbu = layout.dbu
 picture_top = picture.create_cell(top.name)
 macros = picture.layer(db.LayerInfo(100, 0, "MACROS"))
 cells = picture.layer(db.LayerInfo(101, 0, "CELLS"))
+marks = picture.layer(db.LayerInfo(102, 0, "MARKED"))
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith(("VIA", "FILLER")):
         continue
     target = macros if name.startswith("fakeram") else cells
+    if marked and str(instance.property(1)).startswith(marked):
+        target = marks
     picture_top.shapes(target).insert(instance.bbox())
 for index in layout.layer_indexes():
     info = layout.get_info(index)
@@ -64,6 +72,7 @@ view.set_config("text-visible", "false")
 shown = [
     ("CELLS", 0xb7c4d4, 0),
     ("MACROS", 0x4a5568, 0),
+    ("MARKED", 0x2ca02c, 0),
     ("M9", 0xe08a2c, 1),
     ("REGIONS", 0x7b3fa0, 1),
     ("M4.PIN", 0xd62728, 0),
@@ -83,5 +92,10 @@ for name, color, pattern in shown:
     node.width = 1
     view.insert_layer(view.end_layers(), node)
 
-view.zoom_fit()
-view.save_image(png_file, 900, 540)
+if window:
+    x1, y1, x2, y2 = window
+    view.zoom_box(db.DBox(x1, y1, x2, y2))
+    view.save_image(png_file, round(540 * (x2 - x1) / (y2 - y1)), 540)
+else:
+    view.zoom_fit()
+    view.save_image(png_file, 900, 540)
