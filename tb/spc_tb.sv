@@ -1024,6 +1024,8 @@ module spc_tb;
   int config_switch_cycle = -10;
   bit [1:0] config_switch_value = '0;
   int config_switches = 0;
+  // Flits sent in given ring cycles, ahead of every other request.
+  bit [47:0] ring_planned [int];
 
   always @(negedge ring_clk) if (clocks_started) ring_cycle_work();
 
@@ -1081,6 +1083,10 @@ module spc_tb;
       if ($urandom % 2) flit[47:32] = {2'd1, ring_node_id, REG_CONFIG};
     end else if (ring_resets_done > 0 && j + 1 >= ring_release_edge && j + 1 <= ring_release_edge + 2) begin
       send = 0;
+    end else if (ring_planned.exists(j)) begin
+      send = 1;
+      flit = ring_planned[j];
+      ring_planned.delete(j);
     end else if (ring_request_pending) begin
       send = 1;
       flit = ring_request_flit;
@@ -1795,33 +1801,39 @@ module spc_tb;
 
   // Every entry is flagged while uncommitted and commits inside the pending window, on the
   // match edge or staggered against the other entries of its triple, and must then hold the
-  // acknowledgment until its drain. A lone invalidate always joins set 0, so the last three
-  // rounds first send one that set 0 holds, and the swept invalidate joins set 1.
+  // acknowledgment until its drain. The swept invalidate joins set 0 in the first four rounds
+  // and set 1 in the last four. When the open set is the other one, an invalidate of another
+  // slot goes first and takes it.
+  // Only the entry drained last shows in the acknowledgment, so each staggered order drains
+  // another position last, and that position commits at M + 3. Across the three orders every
+  // entry is drained last with its pending bit carried to M + 3, in each set.
   task automatic commit_window_sweep(bit [11:0] slot);
-    for (int round = 0; round < 6; round++)
+    for (int round = 0; round < 8; round++)
       for (int first = 0; first < ENTRIES; first += first % 8 == 6 ? 2 : 3) begin
         int base;
         int last = first % 8 == 6 ? first + 1 : first + 2;
-        int order = round % 3;                  // 0 on the match edge, 1 in order, 2 reversed
-        int shift = round >= 3 ? 2 : 0;
+        int order = round % 4;                  // 0 on the match edge, 1 in order, 2 reversed, 3 middle last
+        int tail = order == 2 ? 0 : order == 3 ? 1 : last - first;
+        int shift;
         directed_fill(slot, 32'hffff_ffff);
+        shift = model.open_set == round / 4 ? 0 : 2;
         script_clear();
         if (shift != 0) script_walker(0, 1, slot ^ 12'h001, 32'hffff_ffff);
         for (int x = first; x <= last; x++) script_lookup(0, x - first, slot, 7, x);
         script_walker(2 + shift, 1, slot, 32'hffff_ffff);
         for (int x = first; x <= last; x++) begin
-          int offset = order == 0 ? 5 : order == 1 ? 6 + x - first : 8 - (x - first);
+          int q = x - first;
+          int offset = order == 0 ? 5 : order == 1 ? 6 + q : order == 2 ? 8 - q : q == 0 ? 6 : q == 1 ? 8 : 7;
+          int rank = q == tail ? last - first : q > tail ? q - 1 : q;
           script_commit(offset + shift, x);
+          script_drain(20 + shift + rank, x);
         end
-        for (int x = first; x <= last; x++) script_drain(20 + shift + x - first, x);
         script_reserve(40);
         script_play(base);
-        if (!revision_b) begin
-          for (int x = first; x <= last; x++)
-            expect_equal(flag_seen(base + 8 + shift, x), order != 0, $sformatf("commit sweep round %0d, flag of entry %0d", round, x));
-          expect_equal(ack_cycle(base + 2 + shift), base + 25 + shift + last - first,
-                       $sformatf("commit sweep round %0d, acknowledgment of entries %0d to %0d", round, first, last));
-        end
+        for (int x = first; x <= last; x++)
+          expect_equal(flag_seen(base + 8 + shift, x), order != 0, $sformatf("commit sweep round %0d, flag of entry %0d", round, x));
+        expect_equal(ack_cycle(base + 2 + shift), base + 25 + shift + last - first,
+                     $sformatf("commit sweep round %0d, acknowledgment of entries %0d to %0d", round, first, last));
         wait_walker_idle();
       end
   endtask
@@ -1997,6 +2009,38 @@ module spc_tb;
     quiet_errors = 0;
   endtask
 
+  // COUNT_CLEAR PULSES
+  // With the handshake idle, CONFIG is written to 10 and two ring periods later back to 00. The
+  // core copy must take the 10, which clears both counters for good. The first write steps
+  // through six ring phases, because a handshake that kept resending would carry the 10 only
+  // when one of its transfers happened to start in those two periods.
+  task automatic count_clear_pulses(bit [11:0] parity_slot);
+    int pulses_before = model.pulses_done;
+    for (int i = 0; i < 8; i++) begin
+      int base;
+      int first;
+      script_clear();
+      script_commit(0, 103);
+      script_commit(0, 104);
+      script_reserve(4);
+      script_play(base);
+      expect_codes(parity_slot, 5, CODE_PARITY, "parity lookups before a COUNT_CLEAR pulse");
+      require(model.protocol_count >= 2 && model.parity_count >= 3, "counts before a COUNT_CLEAR pulse");
+      read_errors_exact("before a COUNT_CLEAR pulse", {model.protocol_count[15:0], model.parity_count[15:0]});
+
+      first = ring_cycle + 3;
+      while (first % 6 != i % 6 || !model.handshake_idle_at(ring_edge_ns(first + 1))) first++;
+      ring_planned[first] = {2'd1, ring_node_id, REG_CONFIG, 32'h0000_0002};
+      ring_planned[first + 2] = {2'd1, ring_node_id, REG_CONFIG, 32'h0000_0000};
+      wait_ring_cycles(first + 5 - ring_cycle);
+      wait_settled();
+      read_errors_exact($sformatf("after COUNT_CLEAR pulse %0d", i), 32'h0);
+    end
+    require(model.pulses_done - pulses_before == 8, "every COUNT_CLEAR pulse followed as a pulse");
+    expect_codes(parity_slot, 5, CODE_PARITY, "parity lookups after the COUNT_CLEAR pulses");
+    read_errors_exact("after the COUNT_CLEAR pulses", 32'h0000_0003);
+  endtask
+
   task automatic test_parity();
     int base;
     bit [31:0] data;
@@ -2051,6 +2095,7 @@ module spc_tb;
     write_config(2'b00);
     expect_codes(p1, 5, CODE_PARITY, "parity lookups after COUNT_CLEAR");
     read_errors_exact("parity after COUNT_CLEAR", 32'h0000_0003);
+    count_clear_pulses(p1);
 
     // protocol errors
     // The lookups of entries 120 and 127 allocate, since every sb_id is in range with 128
