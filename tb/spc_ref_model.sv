@@ -13,6 +13,8 @@ package spc_ref_model_pkg;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real COPY_DELAY_NS = 12 * RING_PERIOD_NS;     // CONFIG write response to core copy
   localparam real RESEND_DELAY_NS = 20 * RING_PERIOD_NS;   // reset release to restored copy, release edges and margin included
+  localparam real HANDSHAKE_IDLE_NS = 15 * RING_PERIOD_NS; // last CONFIG write to an idle configuration handshake
+  localparam real PULSE_GAP_NS = 2 * RING_PERIOD_NS;       // shortest gap that keeps a write from idle apart from the next
   localparam real SNAPSHOT_AGE_NS = 12 * RING_PERIOD_NS;
   localparam real SNAPSHOT_ZERO_NS = 3 * RING_PERIOD_NS;   // synchronized core reset to the zeroed snapshot
   localparam int FIRST_SNAPSHOT_EDGES = 8;                 // first ring edge out of reset to the first snapshot
@@ -188,6 +190,10 @@ package spc_ref_model_pkg;
     bit config_valid;
     bit window_active;
     real config_change_ns;              // last CONFIG write that changed the ring register
+    real handshake_idle_ns;             // the configuration handshake is idle from here, with no new write or reset
+    bit write_from_idle;                // the write that opened the window met an idle handshake
+    bit pulse_active;                   // the window holds two writes, and the core takes both in turn
+    bit [1:0] pulse_value;              // the first of them
     int resend_edge;                    // edge at which the core takes the resent copy, or -1
     real core_reset_min_ns;
     real window_start_ns;
@@ -231,6 +237,7 @@ package spc_ref_model_pkg;
     int window_resolutions;
     int first_edge_resends;
     int held_errors;                    // error events applied while COUNT_CLEAR held the counters
+    int pulses_done;
 
     function new(real period_ns, bit use_revision_b);
       clk_period_ns = period_ns;
@@ -259,6 +266,11 @@ package spc_ref_model_pkg;
       first_edge_resends = 0;
       held_errors = 0;
       config_change_ns = 0.0;
+      handshake_idle_ns = 1.0e18;
+      write_from_idle = 0;
+      pulse_active = 0;
+      pulse_value = 2'b00;
+      pulses_done = 0;
       resend_edge = -1;
       core_reset_min_ns = 45.0 * period_ns > 50.0 ? 45.0 * period_ns : 50.0;
       parity_history = new(0);
@@ -369,7 +381,16 @@ package spc_ref_model_pkg;
     // CONFIGURATION COPY
     // The core copy follows the ring register at a time known only to lie in a window. The
     // predicted values enter the histories at once, and the model state changes at the end.
+    // During a pulse the core takes pulse_value first and then the ring register.
     function void start_window(real start_ns, real end_ns);
+      bit [1:0] copy = pulse_active ? pulse_value : core_copy;
+      bit armed_after = armed;
+      bit cleared = ring_config[1] && !copy[1];
+      if (pulse_active) begin
+        if (pulse_value[0] != core_copy[0]) armed_after = pulse_value[0];
+        if (pulse_value[1] && !core_copy[1]) cleared = 1;
+      end
+      if (ring_config[0] != copy[0]) armed_after = ring_config[0];
       if (!window_active) begin
         window_active = 1;
         window_start_ns = start_ns;
@@ -377,23 +398,50 @@ package spc_ref_model_pkg;
       end else if (end_ns > window_end_ns) begin
         window_end_ns = end_ns;
       end
-      armed_history.change(window_start_ns, window_end_ns, ring_config[0] != core_copy[0] ? ring_config[0] : armed);
-      parity_history.change(window_start_ns, window_end_ns, ring_config[1] && !core_copy[1] ? 0 : parity_count);
-      protocol_history.change(window_start_ns, window_end_ns, ring_config[1] && !core_copy[1] ? 0 : protocol_count);
+      armed_history.change(window_start_ns, window_end_ns, armed_after);
+      parity_history.change(window_start_ns, window_end_ns, cleared ? 0 : parity_count);
+      protocol_history.change(window_start_ns, window_end_ns, cleared ? 0 : protocol_count);
       valid_history.change(window_start_ns, window_end_ns, 1);
+    endfunction
+
+    function void take_copy(bit [1:0] value);
+      if (value[0] != core_copy[0]) armed = value[0];
+      if (value[1] && !core_copy[1]) begin
+        parity_count = 0;
+        protocol_count = 0;
+      end
+      core_copy = value;
     endfunction
 
     function void resolve_window(real now_ns);
       if (!window_active || now_ns <= window_end_ns || core_in_reset) return;
-      if (ring_config[0] != core_copy[0]) armed = ring_config[0];
-      if (ring_config[1] && !core_copy[1]) begin
-        parity_count = 0;
-        protocol_count = 0;
-      end
-      core_copy = ring_config;
+      if (pulse_active) take_copy(pulse_value);
+      take_copy(ring_config);
+      pulse_active = 0;
       config_valid = 1;
       window_active = 0;
       window_resolutions++;
+    endfunction
+
+    // A write whose window is still open is taken as the second write of a pulse when the first
+    // met an idle handshake and came at least PULSE_GAP_NS earlier.
+    function bit pulse_allowed(real edge_ns);
+      return window_active && write_from_idle && !pulse_active && edge_ns >= config_change_ns + PULSE_GAP_NS - 0.001;
+    endfunction
+
+    function bit handshake_idle_at(real edge_ns);
+      return edge_ns >= handshake_idle_ns;
+    endfunction
+
+    function void hold_handshake(real until_ns);
+      if (handshake_idle_ns > 1.0e17 || until_ns > handshake_idle_ns) handshake_idle_ns = until_ns;
+    endfunction
+
+    // The model does not follow a reset that meets a pulse.
+    function void reset_meets_pulse();
+      if (!pulse_active) return;
+      stimulus_error("reset while a CONFIG pulse settles");
+      pulse_active = 0;
     endfunction
 
     // RESENT COPY AFTER A CORE RESET
@@ -435,11 +483,11 @@ package spc_ref_model_pkg;
     endfunction
 
     function bit inject_settling();
-      return window_active && ring_config[0] != core_copy[0];
+      return window_active && (ring_config[0] != core_copy[0] || pulse_active && pulse_value[0] != core_copy[0]);
     endfunction
 
     function bit count_clear_settling();
-      return window_active && ring_config[1] != core_copy[1];
+      return window_active && (ring_config[1] != core_copy[1] || pulse_active && pulse_value[1] != core_copy[1]);
     endfunction
 
     // An error event counted before the window opens follows the old copy.
@@ -520,6 +568,8 @@ package spc_ref_model_pkg;
         if (!core_in_reset) begin
           core_in_reset = 1;
           core_fall_edge = edge_index;
+          reset_meets_pulse();
+          hold_handshake(core_rise_ns + RESEND_DELAY_NS);
           clear_core();
           if (resend_edge >= 0) begin
             resend_edge = -1;
@@ -843,6 +893,8 @@ package spc_ref_model_pkg;
         if (!ring_in_reset) begin
           ring_in_reset = 1;
           ring_fall_edge = edge_index;
+          reset_meets_pulse();
+          hold_handshake(ring_rise_ns + RESEND_DELAY_NS);
           ring_config = 2'b00;
           drop_resend();
           start_window(ring_fall_ns, ring_rise_ns + RESEND_DELAY_NS);
@@ -871,13 +923,23 @@ package spc_ref_model_pkg;
         if (kind <= 2'd1 && node == node_id) begin
           bit [31:0] answer = '0;
           if (address == REG_CONFIG) begin
-            // A write of the value already held changes neither register nor copy.
+            // A write of the value already held changes neither register nor copy, but it is
+            // still sent to the core and holds the handshake.
             if (kind == 2'd1 && data[1:0] != ring_config) begin
-              if (window_active) stimulus_error("CONFIG write while the core copy is settling");
+              if (pulse_allowed(edge_ns)) begin
+                pulse_active = 1;
+                pulse_value = ring_config;
+                pulses_done++;
+              end else if (window_active) begin
+                stimulus_error("CONFIG write while the core copy is settling");
+              end else begin
+                write_from_idle = handshake_idle_at(edge_ns);
+              end
               ring_config = data[1:0];
               config_change_ns = edge_ns;
               start_window(edge_ns, edge_ns + RING_PERIOD_NS + COPY_DELAY_NS);
             end
+            if (kind == 2'd1) hold_handshake(edge_ns + HANDSHAKE_IDLE_NS);
             answer = {30'd0, ring_config};
           end else if (address == REG_ERRORS) begin
             nxt.snapshot = 2'd1;
