@@ -384,7 +384,7 @@ Ring registers
 
 Writes to read-only and unused addresses are ignored, and unused addresses read as 0.
 
-The core keeps a copy of CONFIG. A write to CONFIG is sent to the core by a request and acknowledge handshake, and reaches the core copy within 12 ``ring_clk`` periods of the write's response. The ring also sends the full register when it sees the core's configuration-valid flag low (after a core reset), and once after every ring reset (finding R7 and the second review's third case).
+The core keeps a copy of CONFIG. A write to CONFIG is sent to the core by a request and acknowledge handshake, and reaches the core copy within 12 ``ring_clk`` periods of the write's response. The ring also sends the full register when it sees the core's configuration-valid flag low (after a core reset), and once after every ring reset (finding R7 and the second review's third case). No other transfer is made, and writes that come closer together than one transfer can be merged (see `Configuration transfers`_).
 
 * INJECT_ARM: when the core copy of this bit goes from 0 to 1, injection is armed. The next walker write is made with inverted parity and disarms it. A core copy that goes back to 0 disarms it too. After a core reset with INJECT_ARM at 1 in the ring, the resent configuration arms injection again.
 * COUNT_CLEAR: while the core copy is 1, both error counters are held at 0.
@@ -406,6 +406,19 @@ The bound follows from the handshake. *P* is the ``ring_clk`` period (10 ns) and
 #. Ring reset. At the first edge out of reset, *X₁*, the ring acknowledges a request that it already sees without capturing it. The core drops the request by *X₁* + 3\ *c*, the ring lowers its acknowledgment at an edge by *X₁* + 4\ *P*, and the core raises a fresh request by *X₁* + 4\ *P* + 3\ *c*, which the ring captures by *X₁* + 8\ *P*.
 
 The bench checks every ERRORS and STATUS read against the values that the core held in the 12 periods before the response, and the reads after a ring reset against this exception.
+
+Configuration transfers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer carries the CONFIG register as it stands at the ``ring_clk`` edge at which the transfer starts. Its timing follows from the same crossing rule as the snapshot age.
+
+#. The ring starts a transfer at an edge *S* by loading the value and raising the request. The core takes the value and raises its acknowledgment by *S* + 3\ *c*, the ring lowers the request at an edge by *S* + 4\ *P*, the core lowers its acknowledgment by *S* + 4\ *P* + 3\ *c*, and the ring can start the next transfer at an edge by *S* + 8\ *P*.
+#. A write whose response is loaded at edge *w* while no transfer runs starts one at *w* + *P*, and the core copy takes the written value by *w* + *P* + 3\ *c*. This holds even when the next write's response follows at *w* + 2\ *P*. A write answered at *w* + *P* joins the same transfer, and the core copy then sees only that later value.
+#. A write at *w* while a transfer runs waits for it. That transfer started at *w* − *P* or earlier, so the next one starts by *w* + 7\ *P* and the core copy takes the value by *w* + 7\ *P* + 3\ *c*, inside the 12 periods above. All writes answered up to that start are merged into it, and the core copy takes only the last of them.
+#. The transfer that carries the last write ends by *w* + 15\ *P*. The handshake is therefore idle from 15 ring periods after the response of the last CONFIG write (of any value) until the next write or reset.
+#. A reset is followed by its resends instead. After a ring reset the resend starts by *X₁* + 4\ *P*, once the core has lowered an acknowledgment left from before the reset, and ends by *X₁* + 12\ *P*. After a core reset the ring starts its last resend by the edge at which it sees the flag high again, *E₀* + 3\ *P*, and that transfer ends by *E₀* + 11\ *P*. Both end within 20 ring periods of the rise of the reset input.
+
+The bench writes CONFIG to 10 and, two ring periods later, back to 00, each time with the handshake idle, and checks that the error counters were cleared. A handshake that went on resending would carry the 10 only when one of its transfers happened to start in those two periods.
 
 Scan
 ----
