@@ -109,7 +109,7 @@ gds: $(BUILD)/6_final.gds
 
 # SIGN-OFF
 # The whole run and the own checks, outside CI. It takes hours.
-signoff: $(BUILD)/6_final.gds views
+signoff: $(BUILD)/6_final.gds eco-synth eco views-all
 	scripts/signoff.sh
 
 # CHECKS

@@ -13,8 +13,6 @@ file mkdir $reports
 set_thread_count $threads
 read_libraries
 read_db $base_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/spc_func.sdc
 set_parasitics
 set_routing
 
@@ -28,6 +26,8 @@ set region_box [lindex [$region getBoundaries] 0]
 # Both sides of the comparison use placement estimates, since the ECO's new
 # nets have no extracted wires before routing.
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/spc_func.sdc
 report_grant base func
 puts [format "eco: base design setup_ps=%.1f at SS, hold_ps=%.1f at FF" [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
 
@@ -448,6 +448,21 @@ if {$grant_setup < 0} {
 }
 write_db $build_dir/5_eco_place.odb
 
+# The grant in shift mode, on the base and on the patch, each in a session
+# of its own with the shift constraints, before anything is routed.
+foreach {label database} [list base $base_dir/6_final.odb eco $build_dir/5_eco_place.odb] {
+  set log $build_dir/logs/5_eco_timing_${label}_shift.log
+  exec env ECO_MODE=shift ECO_LABEL=$label ECO_DATABASE=$database ECO_THREADS=$threads \
+    openroad -no_init -exit flow/eco_timing.tcl > $log 2>@1
+  set channel [open $log]
+  foreach line [split [read $channel] \n] {
+    if {[string match grant:* $line]} {
+      puts $line
+    }
+  }
+  close $channel
+}
+
 # ROUTING
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -456,19 +471,6 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-
-# Only the patched nets keep guides, so the detailed router routes them and
-# takes every other wire as it stands. With all guides it rerouted the whole
-# block (at 18 GB).
-set kept [lsort -unique -integer [lmap net $touched {$net getId}]]
-set cleared 0
-foreach net [$block getNets] {
-  if {[lsearch -sorted -integer $kept [$net getId]] < 0 && [llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "eco: guides cleared on $cleared untouched nets"
 
 # A pin that the router finds no access to (DRT-1231) can sit on a net that
 # the patch did not touch. Its wires go too, and the route runs once more.

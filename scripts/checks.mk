@@ -1,6 +1,7 @@
 # OWN CHECKS
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-XPROP_DIR := build/xprop
+XPROP_DESIGN ?= design.json
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(XPROP_DESIGN)'))['files']))")
+XPROP_DIR ?= build/xprop
 
 $(XPROP_DIR)/spc_rtl.v: $(RTL_FILES) tests/xprop/icg_model.v tests/xprop/fakeram_model.v
 	mkdir -p $(XPROP_DIR)
@@ -48,7 +49,7 @@ check-selftest: check-xprop-selftest $(SELFTEST_DIR)/pin_moved.def $(SELFTEST_DI
 # The routed netlist shifts a random stream through every chain, with cell
 # models read from the SS Liberty files. The chain lengths come from tracing
 # the database, and every scan flop must sit on a chain.
-SCAN_DIR := build/scan
+SCAN_DIR ?= build/scan
 SCAN_DATABASE ?= build/spc/6_final.odb
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -93,16 +94,18 @@ model:
 # VT MIX
 # SLVT may be at most 28% of the instances; a limit of 0% must fail.
 .PHONY: check-vt check-vt-selftest
-check-vt: build/spc/6_final.odb
+FINAL_DATABASE ?= build/spc/6_final.odb
+
+check-vt: $(FINAL_DATABASE)
 	CHECK_DATABASE=$< SLVT_LIMIT_PCT=28 openroad -no_init -exit scripts/check_vt.tcl 2>&1 | grep -E "^(cells|PASS|FAIL)"; exit $${PIPESTATUS[0]}
 
-check-vt-selftest: build/spc/6_final.odb
+check-vt-selftest: $(FINAL_DATABASE)
 	! CHECK_DATABASE=$< SLVT_LIMIT_PCT=0 openroad -no_init -exit scripts/check_vt.tcl > build/check_vt_selftest.log 2>&1
 	grep -q "^FAIL SLVT share" build/check_vt_selftest.log
 
 # The same floorplan targets on the routed design, with the chains required
 .PHONY: check-floorplan-final
-check-floorplan-final: build/spc/6_final.odb
+check-floorplan-final: $(FINAL_DATABASE)
 	CHECK_DATABASE=$< REQUIRE_CHAINS=1 openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(FAIL|PASS|note)|utilization|aspect"; exit $${PIPESTATUS[0]}
 
 # MODE CHECK

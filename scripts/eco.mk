@@ -15,8 +15,8 @@ eco-rtl: $(SPC_B)/rtl/.patched
 # The layout is an ECO on a copy of the routed base, which is never rebuilt
 # from here. The sessions run ECO_THREADS threads on ECO_CPUS.
 ECO_BASE ?= build/spc
-ECO_CPUS ?= 4-6
-ECO_THREADS ?= 3
+ECO_CPUS ?= $(CPUS)
+ECO_THREADS ?= 8
 ECO_LOGS := $(SPC_B)/logs
 ECO_OPENROAD := ECO_BASE=$(ECO_BASE) ECO_THREADS=$(ECO_THREADS) taskset -c $(ECO_CPUS) openroad -no_init -exit
 
@@ -41,19 +41,18 @@ eco-synth: $(SPC_B)/1_synth.v
 
 # ECO, ROUTING AND FILL
 # The grant is timed on placement estimates in both modes, on the base and
-# on the patched placement, before the route.
+# on the patched placement, before the route. The routed patch is extracted
+# and timed in both modes at SS and FF in a session of its own.
 $(SPC_B)/6_final.inputs: FORCE
-	$(call eco_stamp,$(ECO_BASE)/6_final.odb flow/eco_b.tcl flow/eco_query.tcl flow/eco_timing.tcl $(SETUP) $(SDC))
+	$(call eco_stamp,$(ECO_BASE)/6_final.odb flow/eco_b.tcl flow/eco_query.tcl flow/eco_timing.tcl flow/eco_check.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
 
 $(SPC_B)/6_final.odb: $(SPC_B)/6_final.inputs
 	$(ECO_OPENROAD) flow/eco_b.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/6_eco.log; exit 1; }
 	@grep -E "^(eco|grant):" $(ECO_LOGS)/6_eco.log
-	ECO_MODE=shift ECO_LABEL=base ECO_DATABASE=$(ECO_BASE)/6_final.odb $(ECO_OPENROAD) flow/eco_timing.tcl \
-	  > $(ECO_LOGS)/6_eco_timing_base_shift.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_timing_base_shift.log; exit 1; }
-	ECO_MODE=shift ECO_LABEL=eco ECO_DATABASE=$(SPC_B)/5_eco_place.odb $(ECO_OPENROAD) flow/eco_timing.tcl \
-	  > $(ECO_LOGS)/6_eco_timing_eco_shift.log 2>&1 || { tail -20 $(ECO_LOGS)/6_eco_timing_eco_shift.log; exit 1; }
-	@grep -h "^grant:" $(ECO_LOGS)/6_eco_timing_base_shift.log $(ECO_LOGS)/6_eco_timing_eco_shift.log
+	$(ECO_OPENROAD) flow/eco_check.tcl > $(ECO_LOGS)/6_eco_check.log 2>&1 \
+	  || { grep -E "^(modes:|FAIL)" $(ECO_LOGS)/6_eco_check.log; tail -5 $(ECO_LOGS)/6_eco_check.log; exit 1; }
+	@grep -E "^(modes:|PASS)" $(ECO_LOGS)/6_eco_check.log
 
 $(SPC_B)/6_final.def: $(SPC_B)/6_final.odb
 	@test -f $@

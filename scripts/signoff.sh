@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the whole sign-off and the project's own checks on the routed design,
+# Runs the whole sign-off and the project's own checks on both revisions,
 # keeps going after a failure, and writes what failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -22,18 +22,33 @@ step() {
 }
 
 signoff_verdict() {
-    "$@" 2>&1 | tee build/signoff/full.log
-    tail -n 1 build/signoff/full.log | grep -q "^SIGNOFF PASS"
+    local log=$1
+    shift
+    "$@" 2>&1 | tee "$log"
+    tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
-step "signoff run" signoff_verdict signoff run signoff/spc.toml -j 8 --out build/signoff/full
-step "scan shift" make check-scan
-step "scan shift rejects a wrong chain length" make check-scan-selftest
-step "four-state reset check" make check-xprop
-step "four-state check rejects a skipped reset" make check-xprop-selftest
-step "Vt mix" make check-vt
-step "Vt mix rejects a 0% limit" make check-vt-selftest
-step "floorplan and scan targets, routed" make check-floorplan-final
+# BASE REVISION
+step "spc: signoff run" signoff_verdict build/signoff/full.log signoff run signoff/spc.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/full
+step "spc: scan shift" make check-scan
+step "spc: scan shift rejects a wrong chain length" make check-scan-selftest
+step "spc: four-state reset check" make check-xprop
+step "spc: four-state check rejects a skipped reset" make check-xprop-selftest
+step "spc: Vt mix" make check-vt
+step "spc: Vt mix rejects a 0% limit" make check-vt-selftest
+step "spc: floorplan and scan targets, routed" make check-floorplan-final
+step "spc: stage check stops on a tightened shift bound" make check-modes-selftest
+step "spc: timing models against the routed block" make check-views
+step "spc: timing model check rejects a damaged model" make check-views-selftest
+
+# B REVISION
+B="FINAL_DATABASE=build/spc_b/6_final.odb"
+step "spc_b: signoff run" signoff_verdict build/signoff/full_b.log signoff run signoff/spc_b.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/full_b
+step "spc_b: scan shift" make check-scan SCAN_DATABASE=build/spc_b/6_final.odb SCAN_DIR=build/scan_b
+step "spc_b: four-state reset check" make check-xprop XPROP_DESIGN=design_b.json XPROP_DIR=build/xprop_b
+step "spc_b: Vt mix" make check-vt $B
+step "spc_b: floorplan and scan targets, routed" make check-floorplan-final $B
+step "spc_b: timing models against the routed block" make check-views-b
 
 cat "$summary"
 [ "$failed" -eq 0 ]
