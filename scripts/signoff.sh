@@ -28,8 +28,18 @@ signoff_verdict() {
     tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
+# The B revision's run goes in the background beside the base's.
+signoff run signoff/spc_b.toml -j 7 ${SIGNOFF_FLAGS:-} --out build/signoff/full_b > build/signoff/full_b.log 2>&1 &
+b_run=$!
+
+b_verdict() {
+    wait "$b_run"
+    cat build/signoff/full_b.log
+    tail -n 1 build/signoff/full_b.log | grep -q "^SIGNOFF PASS"
+}
+
 # BASE REVISION
-step "spc: signoff run" signoff_verdict build/signoff/full.log signoff run signoff/spc.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/full
+step "spc: signoff run" signoff_verdict build/signoff/full.log signoff run signoff/spc.toml -j 7 ${SIGNOFF_FLAGS:-} --out build/signoff/full
 step "spc: scan shift" make check-scan
 step "spc: scan shift rejects a wrong chain length" make check-scan-selftest
 step "spc: four-state reset check" make check-xprop
@@ -43,7 +53,7 @@ step "spc: timing model check rejects a damaged model" make check-views-selftest
 
 # B REVISION
 B="FINAL_DATABASE=build/spc_b/6_final.odb"
-step "spc_b: signoff run" signoff_verdict build/signoff/full_b.log signoff run signoff/spc_b.toml -j 8 ${SIGNOFF_FLAGS:-} --out build/signoff/full_b
+step "spc_b: signoff run" b_verdict
 step "spc_b: scan shift" make check-scan SCAN_DATABASE=build/spc_b/6_final.odb SCAN_DIR=build/scan_b
 step "spc_b: four-state reset check" make check-xprop XPROP_DESIGN=design_b.json XPROP_DIR=build/xprop_b
 step "spc_b: Vt mix" make check-vt $B
