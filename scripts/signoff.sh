@@ -28,12 +28,23 @@ signoff_verdict() {
     tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
 }
 
-# The B revision's run goes in the background beside the base's.
-signoff run signoff/spc_b.toml -j 7 ${SIGNOFF_FLAGS:-} --out build/signoff/full_b > build/signoff/full_b.log 2>&1 &
-b_run=$!
+# The B revision's run goes in the background beside the base's, except
+# when the runs record their figures, since both write runs/signoff.csv.
+b_run() {
+    signoff run signoff/spc_b.toml -j 7 ${SIGNOFF_FLAGS:-} --out build/signoff/full_b > build/signoff/full_b.log 2>&1
+}
+b_job=""
+if [[ "${SIGNOFF_FLAGS:-}" != *--record* ]]; then
+    b_run &
+    b_job=$!
+fi
 
 b_verdict() {
-    wait "$b_run"
+    if [ -n "$b_job" ]; then
+        wait "$b_job"
+    else
+        b_run
+    fi
     cat build/signoff/full_b.log
     tail -n 1 build/signoff/full_b.log | grep -q "^SIGNOFF PASS"
 }
