@@ -81,3 +81,17 @@ eco-timing: $(SPC_B)/6_final.odb
 	    $(ECO_OPENROAD) flow/eco_timing.tcl > $(ECO_LOGS)/eco_timing_eco_$$mode.log 2>&1 || exit 1; \
 	  grep -h "^grant:" $(ECO_LOGS)/eco_timing_base_$$mode.log $(ECO_LOGS)/eco_timing_eco_$$mode.log; \
 	done
+
+# PICTURES
+# The bank-arbitration region of the base and of the B layout, spares and
+# new cells marked.
+ECO_WINDOW := 43,42,68,75
+
+.PHONY: image-eco
+image-eco: runs/eco_b_region_base.png runs/eco_b_region_eco.png
+
+runs/eco_b_region_base.png: $(BUILD)/6_final.odb flow/image.py
+	$(PYTHON_EXE) flow/image.py $(BUILD)/6_final.def $@ $(ECO_WINDOW) spare_
+
+runs/eco_b_region_eco.png: $(SPC_B)/6_final.odb flow/image.py
+	$(PYTHON_EXE) flow/image.py $(SPC_B)/6_final.def $@ $(ECO_WINDOW) eco_b_,spare_
