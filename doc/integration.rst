@@ -104,12 +104,12 @@ Each timing model is written in a session of its own, one corner loaded, because
 
 The kit's extraction rules hold one process model, so there is no separate slow or fast RC, and one SPEF serves SS, TT and FF. The views' SPEF equals sign-off's extraction of the same database, apart from the date and the hierarchy divider.
 
-OpenROAD's ``write_timing_model`` sets the SDC's derates aside, so its setup and hold values are nominal. On the signed-off database they were 20 to 30 ps optimistic at SS against the flat block, at every input. flow/views.tcl times the block with and without the derates and moves each input's setup and hold values by the difference in its required times. The reset inputs, which are bounded by ``set_max_delay -ignore_clock_latency``, get the delay from the pin to the synchronizer plus its setup (68.0 ps rising at SS for ``rst_n``), so that the same bound at the chip holds them to the block's time. Without this the model gave ``rst_n`` 248 ps too much slack.
+OpenROAD's ``write_timing_model`` sets the SDC's derates aside, so its setup and hold values are nominal. On the base database of flow 41067bd they were 20 to 30 ps optimistic at SS against the flat block, at every input. flow/views.tcl times the block with and without the derates and moves each input's setup and hold values by the difference in its required times. The reset inputs, which are bounded by ``set_max_delay -ignore_clock_latency``, get the delay from the pin to the synchronizer plus its setup (68.0 ps rising at SS for ``rst_n``), so that the same bound at the chip holds them to the block's time. Without this the model gave ``rst_n`` 248 ps too much slack.
 
 Clock latency at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets of spc_func.sdc count from the register nearest the mean clock arrival, which lies inside the block. A chip that times the block as one cell must count from the clock pin instead and add that register's arrival. The model's clock pins carry the earliest and latest arrival over all sinks (``min_clock_tree_path``, ``max_clock_tree_path``) for balancing the chip's tree. Figures from ``make views`` and ``make check-views`` on the signed-off base database (the one of runs/signoff_pass.rst), without a driver at the clock port for the model and with the BUFx4 driver of the SDC for the reference register:
+The port budgets of spc_func.sdc count from the register nearest the mean clock arrival, which lies inside the block. A chip that times the block as one cell must count from the clock pin instead and add that register's arrival. The model's clock pins carry the earliest and latest arrival over all sinks (``min_clock_tree_path``, ``max_clock_tree_path``) for balancing the chip's tree. Figures from ``make views`` and ``make check-views`` on the base database of the release run (runs/release_1_0.rst), without a driver at the clock port for the model and with the BUFx4 driver of the SDC for the reference register:
 
 .. list-table::
    :header-rows: 1
@@ -120,20 +120,20 @@ The port budgets of spc_func.sdc count from the register nearest the mean clock 
      - ``ring_clk`` reference register, early to late
      - ``ring_clk`` sinks in the model, rise
    * - SS
-     - 267.0 to 304.3 ps
-     - 151.9 to 271.9 ps
-     - 84.1 to 97.6 ps
-     - 78.2 to 85.5 ps
+     - 268.5 to 306.1 ps
+     - 152.6 to 272.3 ps
+     - 83.2 to 96.6 ps
+     - 77.5 to 84.8 ps
    * - TT
-     - 191.4 to 218.0 ps
-     - 117.4 to 206.8 ps
-     - 62.5 to 72.4 ps
-     - 58.8 to 64.8 ps
+     - 190.2 to 216.7 ps
+     - 117.8 to 207.3 ps
+     - 61.8 to 71.5 ps
+     - 58.5 to 64.2 ps
    * - FF
-     - 155.6 to 176.7 ps
-     - 97.1 to 169.2 ps
-     - 50.3 to 57.9 ps
-     - 48.0 to 53.1 ps
+     - 155.6 to 176.8 ps
+     - 97.3 to 169.8 ps
+     - 49.6 to 57.1 ps
+     - 47.7 to 52.6 ps
 
 The earliest ``clk`` sink arrives well ahead of the registers, and the SRAM clock pins lead the register mean on purpose (doc/specification.rst). The chip's tree should therefore be balanced to the reference register's arrival, not to ``min_clock_tree_path``.
 
@@ -147,43 +147,57 @@ The tolerance is 8 ps, from two effects that the model cannot carry:
 * The model's clock pin holds the clock net as one capacitance (16.2 fF), where the flat block's driver sees the extracted net. The driver came out 7.0 ps faster in the wrapper at SS, and that moves every clocked port alike.
 * The setup and hold values are scalar, so the input slew at a port counts only through the port's capacitance (under 1 ps with the SDC's BUFx4).
 
-At hold of an output the check allows, on top of the 8 ps, the spread between the earliest and latest nominal arrival at that output in the flat block. The model has one clock-to-output arc, the latest, so it cannot show the earliest arrival. The spread reaches 22.6 ps at SS, 15.6 ps at TT and 12.3 ps at FF (``scan_out[13]``), and a chip timed with the model must keep that much hold margin at the block's outputs.
+At hold of an output the check allows, on top of the 8 ps, the spread between the earliest and latest nominal arrival at that output in the flat block. The model has one clock-to-output arc, the latest, so it cannot show the earliest arrival. On the release database the spread reaches 23.9 ps at SS, 16.6 ps at TT and 12.4 ps at FF (``scan_out[3]``), and a chip timed with the model must keep that much hold margin at the block's outputs.
 
-Results of ``make views check-views check-views-selftest`` on the signed-off base database, one core, 5 minutes 15 seconds in all (model less flat block, in ps, over 228 inputs and 236 outputs):
+Results of ``make check-views`` on the base database of the release run (model less flat block, in ps, over 464 setup and 462 hold slacks of the 468 ports):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - input setup
-     - input hold
-     - output setup
-     - output hold
+     - setup
+     - hold
      - verdict
    * - SS
-     - -1.3 to +3.7
-     - -0.1 to +2.2
-     - +4.3 to +5.7
-     - +2.3 to +15.6
+     - -1.4 to +5.8
+     - +0.3 to +18.8
      - PASS
    * - TT
-     - +0.4 to +4.1
-     - -3.4 to +0.7
-     - -0.2 to +3.7
-     - +1.9 to +14.9
+     - -0.3 to +4.0
+     - -3.4 to +15.5
      - PASS
    * - FF
-     - +0.4 to +4.2
-     - -3.9 to +0.2
-     - -1.5 to +2.5
-     - +1.6 to +12.7
+     - -1.5 to +4.1
+     - -3.8 to +12.4
      - PASS
 
-Every one of the 468 ports was found on both sides. The clock ports are compared as clocks and ``scan_en`` and ``test_mode`` as constants, and the two reset inputs have no hold check. The self-test's damaged model failed with ``FAIL port lookup0_valid setup slack: flat block 449.1 ps, model 420.2 ps, -28.9 ps beyond 8.0``.
+The largest hold differences are at scan outputs, inside their allowed spread. Every one of the 468 ports was found on both sides. The clock ports are compared as clocks and ``scan_en`` and ``test_mode`` as constants, and the two reset inputs have no hold check. The self-test's damaged model failed with ``FAIL port lookup0_valid setup slack: flat block 445.1 ps, model 416.0 ps, -29.1 ps beyond 8.0``.
 
 B revision
 ----------
 
 The B revision (``spc_b``) is an ECO on the routed base database. Its write grant yields to the lookups of the same bank unless the queue holds six or more entries or the head has been refused four times (doc/interface.rst). The ports, the pins and their order, the outline, the supply grid and the clock tree are those of the base, held so by ``[frozen]`` in signoff/spc_b.toml, so the LEF, the pin order and the power feed points are interchangeable. Only the timing models, the netlists, the SPEF and the GDS differ, and they must be taken from build/spc_b/views.
 
-Its views and their check (``make views-b``, ``make check-views-b``) have not been run yet, because build/spc_b/6_final.odb does not exist yet. Until they have, the figures in this note are those of the base revision only.
+``make views-b`` and ``make check-views-b`` ran on the B layout of the release run. Its pin order file equals the base's, and its models agree with its flat block as closely as the base's do (model less flat block, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - verdict
+   * - SS
+     - -1.4 to +5.8
+     - +0.3 to +18.7
+     - PASS
+   * - TT
+     - -0.3 to +4.0
+     - -3.4 to +15.6
+     - PASS
+   * - FF
+     - -1.5 to +4.1
+     - -3.8 to +12.4
+     - PASS
+
+The clock latency at the ports is the base's to within 0.2 ps, since the clock tree is the same. The write grant's own timing changes inside the block, and the worst slacks of both revisions stay within 0.2 ps of each other (runs/eco_b.rst).

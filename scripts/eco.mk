@@ -69,9 +69,9 @@ eco: $(SPC_B)/6_final.gds
 
 # GRANT ON EXTRACTED WIRES
 # The grant paths of the base and of the ECO, both modes, with the parasitics
-# that sign-off extracted from each (run the timing group on spc_b first).
-ECO_BASE_SPEF ?= $(ECO_BASE)/parasitics
-ECO_SPEF ?= build/eco_full/parasitics
+# that sign-off extracted from each (run make signoff first).
+ECO_BASE_SPEF ?= build/signoff/full/parasitics
+ECO_SPEF ?= build/signoff/full_b/parasitics
 .PHONY: eco-timing
 eco-timing: $(SPC_B)/6_final.odb
 	@for mode in func shift; do \
