@@ -151,7 +151,7 @@ Each pair of facing macros shares an 8.64 um pin channel, and every macro keeps 
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree is built to the registers with the bank clock gates taken off it, and the gates then hang on four channel buffers, one for each pin channel. Each channel buffer is fed from the tree net that measures nearest 85 ps ahead of the register mean at SS, out of the eight whose arrival and wire predict it best. On the routed design the SRAM clock pins lead the register mean by 74 to 91 ps at SS, and the register skew is 69 ps at SS, with 285 ps of mean insertion (runs/signoff_pass.rst). ``ring_clk`` has its own tree of 155 sinks.
+The ``clk`` tree is built to the registers with the bank clock gates taken off it, and the gates then hang on four channel buffers, one for each pin channel. Each channel buffer is fed from the tree net that measures nearest 85 ps ahead of the register mean at SS, out of the eight whose arrival and wire predict it best. On the routed design of the release the SRAM clock pins lead the register mean by 74.6 to 90.4 ps at SS, and the register skew is 65.8 ps at SS, with 285.9 ps of mean insertion (``make clock-report``, runs/release_1_0.rst). ``ring_clk`` has its own tree of 155 sinks.
 
 Power grid
 ~~~~~~~~~~

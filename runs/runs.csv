@@ -8,3 +8,8 @@ cts_sram_lead,2026-12-22,"594195f, clock stage uncommitted",4_cts (SRAM lead 34 
 route_first,2026-12-22,"b6388da with the SLVT slew stage",6_final and full sign-off (open: ir VDD 2.25%; electrical 324 ps at FF; record),+41.8 (sign-off; +0.8 at global route),0,+0.7 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5940 cells + 6001 SRAM
 mesh_rebuild,2026-12-23,"69d18ef (RTL b3efbe4)",6_final and full sign-off (SIGNOFF PASS; SRAM lead 48 to 86 ps at SS),+7.3 (sign-off shift; +43.8 func; +2.2 at global route),0,+1.7 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",6095 cells + 6001 SRAM
 signoff_pass,2026-12-23,"41067bd (RTL b3efbe4, bench 92c8407)",6_final and full sign-off (SIGNOFF PASS; SRAM lead 74 to 91 ps at SS),+24.2 (sign-off shift; +34.9 func; +3.3 at global route),0,+7.8 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",6078 cells + 6001 SRAM
+hold_probe,2026-12-23,"41067bd, clock stage rerun up to hold repair",4_cts before hold repair (scan SI and D hold read at FF),not measured,not measured,-67.2 (SI at FF; 3294 SI and 424 D pins under the 20 ps margin),not routed,not routed,not measured
+mode_check_first,2026-12-23,"2ba6fab (clock stage 828 hold buffers)",5_global_route (stopped by the stage check: shift -26.4 ps at SS),-26.4 (stage check shift; +0.8 func),0,+10.2 (stage check at FF),0,not routed,5898 cells + 6001 SRAM
+fresh_8a4cea6,2026-12-23,"8a4cea6, fresh clone",5_global_route (stopped by the stage check: shift -10.6 ps at SS on a 16 ps budget offset),-10.6 (stage check shift; +6.0 in repair),0,+10.2 (stage check at FF),0,not routed,5898 cells + 6001 SRAM
+release_base,2026-12-23,"5bbb12d flow in a fresh clone (RTL b3efbe4)",6_final and full sign-off (SIGNOFF PASS; 859 hold buffers; SRAM lead 74.6 to 90.4 ps at SS),+19.4 (sign-off func; +38.9 shift; +0.8 func and +4.1 shift at global route),0,+8.4 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5775 cells + 6001 SRAM
+release_eco_b,2026-12-23,"2640b57 ECO on the release base",6_final of spc_b and full sign-off (SIGNOFF PASS; 17 cells added),+19.2 (sign-off func; +39.0 shift; grant +33.3 on estimates),0,+8.3 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5780 cells + 6001 SRAM

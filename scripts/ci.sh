@@ -30,9 +30,12 @@ signoff_verdict() {
     esac
 }
 
-step "signoff function" signoff_verdict signoff run signoff/spc.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-function
-step "B revision function" signoff_verdict bash -c "make eco-rtl && signoff run signoff/spc_b.toml --only design,bench,coverage,mutants --out build/signoff/ci-b-function"
+# The goals include the outline, which needs a layout, so the function
+# checks run on the detailed placement once the flow has built it.
 step "flow to global placement" make gpl-check
+step "detailed placement" make build/spc/3_place.odb
+step "signoff function" signoff_verdict signoff run signoff/spc.toml -D database=build/spc/3_place.odb --only lock,design,bench,coverage,mutants,placement,goals --out build/signoff/ci-function
+step "B revision function" signoff_verdict bash -c "make eco-rtl && signoff run signoff/spc_b.toml --only design,bench,coverage,mutants --out build/signoff/ci-b-function"
 step "signoff early" signoff_verdict signoff run signoff/spc.toml --early build/spc/3_place_gp.odb
 step "floorplan and scan targets" make check-floorplan
 step "power feed points on the M9 straps" make check-power-sources
