@@ -2,16 +2,32 @@ name,figure,value
 spc,bench_lookup_latency_cycles,5
 spc,bench_lookups_per_cycle,3
 spc,bench_walker_writes_per_cycle,1
-spc,cell_area_um2,6078.4
+spc,cell_area_um2,5775.49
 spc,core_area_um2,21786.5
 spc,die_area_um2,23128.3
 spc,excepted_endpoints,3502
 spc,exceptions,10
-spc,hold_slack_ns,0.007844
+spc,hold_slack_ns,0.008394
 spc,max_delays_ns,1.111
 spc,period_ns,1.111
-spc,power_mw,60.3991
-spc,setup_slack_ns,0.024192
+spc,power_mw,60.3783
+spc,setup_slack_ns,0.019414
 spc,synth_cells,42582
 spc,timed_endpoints,24984
-spc,wire_length_um,338245
+spc,wire_length_um,349980
+spc_b,bench_lookup_latency_cycles,5
+spc_b,bench_lookups_per_cycle,3
+spc_b,bench_walker_writes_per_cycle,1
+spc_b,cell_area_um2,5780.46
+spc_b,core_area_um2,21786.5
+spc_b,die_area_um2,23128.3
+spc_b,excepted_endpoints,3508
+spc_b,exceptions,10
+spc_b,hold_slack_ns,0.008346
+spc_b,max_delays_ns,1.111
+spc_b,period_ns,1.111
+spc_b,power_mw,60.3884
+spc_b,setup_slack_ns,0.019189
+spc_b,synth_cells,42663
+spc_b,timed_endpoints,24990
+spc_b,wire_length_um,350244
