@@ -1,20 +1,18 @@
-B revision layout ECO (draft)
-=============================
+B revision layout ECO
+=====================
 
-The B revision's write grant yields to lookups of the head's bank unless the queue holds six or more entries or the head has been refused four times. We build its layout as a functional ECO on the routed base database, inside the bank-arbitration region, with the base's clock tree left as it is. This draft records the first runs on the previous routed base (``/var/cache/spc-base-prev``, the database of the signed-off run). The patch is placed and proved, but the layout is not routed yet.
+The B revision's write grant yields to lookups of the head's bank unless the queue holds six or more entries or the head has been refused four times. Its layout is a functional ECO on the routed base database, inside the bank-arbitration region, with the base's clock tree left as it is. This record is of the run on the rebuilt base of the release (flow 5bbb12d, ECO at 2640b57), from a fresh clone, followed by the whole sign-off run of ``signoff/spc_b.toml``.
 
 Commands::
 
-    make eco-synth
-    make eco ECO_BASE=/var/cache/spc-base-prev
-    signoff run signoff/spc_b.toml --only equiv,rtl,frozen -D base=/var/cache/spc-base-prev --out build/eco_check
-
-The check ran on the patched placement (``build/spc_b/5_eco_place.odb``, written before routing) through a copy of ``signoff/spc_b.toml`` whose ``files.odb`` named that database.
+    make eco-synth eco
+    make signoff SIGNOFF_FLAGS=--record
+    make eco-timing
 
 Patch
 -----
 
-``flow/eco_b.tcl`` finds its connection points from the arbiter's ports, not from the flow's instance numbers. The grant driver is the gate that every bank write enable's AOI21 reads, and each bank's head match and "no lookup" term come from the cones of ``bank_write[b]`` and ``bank_read[b]``. Every net that it takes is checked by evaluating its cone against the expected function of the port nets (``flow/eco_query.tcl``). Bank 4's read gate splits its request terms, so that bank gets an AND3 of the three per-port terms.
+``flow/eco_b.tcl`` finds its connection points from the arbiter's ports, not from the flow's instance numbers. The grant driver is the gate that every bank write enable's AOI21 reads, and each bank's head match and "no lookup" term come from the cones of ``bank_write[b]`` and ``bank_read[b]``. Every net that it takes is checked by evaluating its cone against the expected function of the port nets (``flow/eco_query.tcl``). On the rebuilt base, bank 4's read gate splits its request terms, so that bank gets an AND3 of the three per-port terms.
 
 * The old AND of queue count and clearing stays and becomes ``head_pending``.
 * The new grant is an OA31: the three yield terms OR-ed, AND-ed with ``head_pending``. The bank match takes an AOI22 and a NAND3 into it, and queue depth and refusal count join at the third NAND3.
@@ -23,60 +21,88 @@ Patch
 
 Synthesis had folded the grant into each bank's blocked term as ``clearing || (queue_count != 0 && head bank)``, so 16 gates read the queue count beside the grant. The first patch left them alone, and equiv failed on 115 registers and 144 SRAM inputs downstream of ``bank_read`` (pointers, read-mux selects, clock gates, ``granted2``). The queue count reaches the arbiter only through the grant, so each of those gates now takes the new grant in its place.
 
-========================  =====  ==============================================
-cells                     count  kinds
-========================  =====  ==============================================
-added                     17     AOI22 8, NAND3 3, OA31 3, AOI211, NOR3, XOR2
-spares taken              15     SDFH 3, NOR2 5, INV 3, AND3 2, XOR2 2
-resized (sign-off count)  35     arbiter gates on the grant cone, one step up
-moved (sign-off count)    18     resized cells, by legalization in the region
-removed                   0      no tie cell lost all its loads
-nets rerouted (planned)   153    every net of a new, taken or resized cell
-========================  =====  ==============================================
+==========================  =====  ==============================================
+cells                       count  kinds
+==========================  =====  ==============================================
+added                       17     AOI22 8, NAND3 3, OA31 3, AOI211, NOR3, XOR2
+spares taken                15     SDFH 3, NOR2 5, INV 3, AND3 2, XOR2 2
+resized                     37     arbiter gates on the grant cone, one step up
+moved                       20     resized cells, by legalization in the region
+removed                     0      no tie cell lost all its loads
+nets rerouted               301    sign-off's count, against the base's wires
+==========================  =====  ==============================================
 
-The region's 10,821 fill cells were removed before the edits. Legalization moved only the new and resized cells (15.3 um in all, 1.6 um at most), with every other cell locked.
+The counts are sign-off's ``frozen`` figures. The script resized 40 cells, four of them its own new cells or taken spares, where sign-off counts 37 resized cells of the base; the difference of one was not traced. The script destroyed the wires of 158 nets, those of every new, taken or resized cell. The router then moved wires on 301 nets in all, the others being neighbours that it pushed aside. The 10,832 fill cells of the region were removed before the edits, and 10,663 were placed again after routing. Legalization moved only the new and resized cells, with every other cell locked.
+
+Routing
+-------
+
+``global_route -start_incremental`` and ``-end_incremental`` around the edits gave the touched nets new guides, and ``detailed_route`` ran with every net's guides, as an incremental route does. It started from 330 violations and ended with none, in 18 minutes on 8 threads at 18.2 GB (peak 20.6 GB)::
+
+    [INFO DRT-0199]   Number of violations = 330.
+    [INFO DRT-0199]   Number of violations = 141.
+    [INFO DRT-0199]   Number of violations = 139.
+    [INFO DRT-0199]   Number of violations = 0.
+
+No pin lost its access point (DRT-1231), so the second route that the script keeps for that case did not run. A first attempt kept guides only on the patched nets, and its router was stopped at 90% of its first pass with 329 violations, so that approach was dropped. ``make eco`` took 24 minutes in all.
 
 Grant timing
 ------------
 
-Both sides use placement estimates (``estimate_parasitics -placement``), since the patch's nets have no extracted wires before routing. The worst path through any grant copy, in ps:
+Before routing, on placement estimates for both sides (``estimate_parasitics -placement``), the worst path through any copy of the grant, in ps:
 
 =====  ======  =============  ============  ============  ===========
 mode   corner  setup, base    setup, ECO    hold, base    hold, ECO
 =====  ======  =============  ============  ============  ===========
-func   SS      +104.0         +47.5         +288.3        +242.2
-func   FF      +575.5         +525.5        +117.2        +102.7
-shift  SS      +8993.0        +8936.5       +297.0        +242.2
-shift  FF      +9464.5        +9414.5       +150.5        +113.9
+func   SS      +103.6         +33.3         +289.8        +241.1
+func   FF      +575.3         +519.2        +117.6        +103.1
+shift  SS      +8992.6        +8922.3       +289.8        +241.1
+shift  FF      +9464.3        +9408.2       +117.6        +103.1
 =====  ======  =============  ============  ============  ===========
 
-On the base with sign-off's extracted SS parasitics the same path read +62.6 ps, 41 ps under the estimate, so the ECO's +47.5 ps may come out near zero once routed. The worst paths now start at ``u_lookup_in.valid[0]`` and run through a bank's request term and the grant into ``u_bank_arbiter.pointer[44]`` (+47.5 ps) and ``u_write_queue.entry_vector[187]`` (+64.7 ps). The lookup side reaches the head match at about 620 ps, with the queue count, so the match must cross two gates ahead of the final one. The first mapping (a NAND and NOR tree into one AND3x2) read -73.0 ps. Splitting the final gate and sizing 35 region gates up one step gave +47.5 ps. Design-wide slack on the same estimates stayed at +2.1 ps setup and +0.7 ps hold, as on the base.
+The base's worst grant path ran from the queue count into the write queue's entries. The ECO's runs from a write-queue slot register through the lookup side's bank match into the arbiter's pointer registers, because the head's match now waits for the lookups' requests. Splitting the final gate three ways and sizing the region's gates up one step is what kept it positive. The shift figures are against the 10 ns shift clock.
 
-Checks
-------
+With sign-off's extracted parasitics of each layout (``make eco-timing``, the SS and FF extractions read for their corners, with the SDC's derates):
 
-On the patched placement:
+=====  ======  =============  ============  ============  ===========
+mode   corner  setup, base    setup, ECO    hold, base    hold, ECO
+=====  ======  =============  ============  ============  ===========
+func   SS      +62.9          +21.8         +306.0        +247.2
+func   FF      +544.1         +501.6        +154.6        +123.1
+shift  SS      +8951.9        +8910.8       +306.0        +247.2
+shift  FF      +9433.1        +9390.6       +154.6        +123.1
+=====  ======  =============  ============  ============  ===========
 
-* equiv: pass, 6 of 6, against ``build/spc_b/1_synth.v`` (``scan_en`` held at 0).
-* rtl: pass, 6 of 6.
-* frozen: pass, 7 of 7. Placement passed only with ``except``: without it, the check failed on the 18 moved cells (for example ``u_bank_arbiter._0891_ (was 62.208 58.86 R0, is 62.208 58.59 MX)``). The clock tree showed 0 changes.
+The grant lost 41 ps of setup at SS against the base (70 ps on the estimates) and keeps +21.8 ps. It is not the block's worst path, which stays the walker input into the write queue's parity tree in both revisions.
 
-The base netlist from ``flow/synth.tcl`` with no ``RTL_DIR`` is byte-identical to the base's ``1_synth.v`` (cmp), and ``make eco-synth`` gives the same B netlist as a run by hand.
+The routed patch was extracted in a session of its own and both modes were timed on it (``flow/eco_check.tcl``)::
 
-Routing (open)
---------------
+    modes: stage=6_final mode=func setup_SS_ps=17.1 hold_SS_ps=29.3 setup_FF_ps=228.3 hold_FF_ps=8.3
+    modes: stage=6_final mode=shift setup_SS_ps=36.9 hold_SS_ps=29.3 setup_FF_ps=502.9 hold_FF_ps=8.3
 
-Detailed routing has not finished. With every guide kept, track assignment covered the whole block's guides (220,459 vertical wires) and the router held 17.8 GB at 30% of its first pass, so we stopped it. With guides kept only on the 153 patched nets, track assignment took 1,128 wires, but memory grew the same way (13.8 GB at 20%, 18.1 GB at 90%). Pin access took 5 minutes on 3 threads. The first pass reported 329 violations at 90% when we stopped it, because the machine's free memory had fallen to 7 GB. We have not looked at the violations. A likely cause is that the patch's cells sit where fill was, under wires of untouched nets that cannot move without guides.
+Sign-off
+--------
 
-Not done: routed timing (``make eco-timing``), fill, GDS, and the routing, timing, DRC and LVS checks. ``build/spc_b/6_final.odb`` does not exist.
+The whole sign-off run of ``signoff/spc_b.toml`` (both modes, SS, TT and FF, extracted parasitics) on this layout is in runs/release_1_0.rst. ``equiv`` compares the ECO's netlist with ``build/spc_b/1_synth.v``, the patched RTL through the base's synthesis script, and ``rtl`` with the patched RTL. ``[frozen]`` keeps ports, pins, pin order, outline, clock tree and placement against ``build/spc/6_final.odb``, with the arbiter's cells and the spares excepted, and found 0 changes outside them.
+
+==============================  ====================  ====================
+figure                          spc                   spc_b
+==============================  ====================  ====================
+setup at SS, func               +19.4 ps              +19.2 ps
+setup at SS, shift              +38.9 ps              +39.0 ps
+hold at FF, both modes          +8.4 ps               +8.3 ps
+placed cells, sign-off count    43,238                43,255
+cell area                       5,775.5 um2           5,780.5 um2
+wire length                     349,980 um            350,244 um
+==============================  ====================  ====================
 
 Pictures
 --------
 
-The region is outlined, spares and new cells are green. The ECO picture is the patched placement before routing.
+The region is outlined, and spares and new cells are marked in green, on the routed base and on the routed B layout (``make image-eco``).
 
 .. image:: eco_b_region_base.png
 
 .. image:: eco_b_region_eco.png
 
-Generated by ``flow/image.py`` with the window ``43,42,68,75`` and the prefixes ``spare_`` (base) and ``eco_b_,spare_`` (ECO).
+Not run: a timing run of the B views at a top. The shift-mode figures of the grant on placement estimates count from the 10 ns shift clock and say little. The reset-bypass path that binds shift mode does not pass through the grant.

@@ -1,0 +1,74 @@
+Release 1.0
+===========
+
+Release 1.0 delivers both revisions of the block, the base ``spc`` and the B revision ``spc_b``, as GDS and hand-off views, signed off against the locked limits. The base was rebuilt from RTL with the flow of 5bbb12d, and the B layout is the ECO of ``flow/eco_b.tcl`` on that routed base. RTL frozen at b3efbe4, B change in eco/spc_b.patch.
+
+Commands, in a fresh clone with build/ a link to a new folder under /var/cache::
+
+    make gds
+    make eco-synth eco
+    make signoff SIGNOFF_FLAGS=--record
+    signoff run signoff/spc.toml --release -j 7 --out build/signoff/release
+    signoff run signoff/spc_b.toml --release -j 7 --out build/signoff/release_b
+
+How the runs went
+-----------------
+
+The runs were made in one fresh clone, whose build/ was a link to a new, empty folder under /var/cache. The clone was brought forward with ``git pull`` between runs as the closure went on, and make redid a stage only where its inputs' content had changed.
+
+* ``make gds`` at 8a4cea6 built synthesis, floorplan and placement, and the stage check stopped global routing on shift mode (runs/mode_check.rst).
+* ``make gds`` at 5bbb12d rebuilt the clock stage and routing, 56 minutes, with both modes passing at every stage. Synthesis, floorplan and placement stayed, since their inputs had not changed.
+* ``make eco-synth eco`` at ccf3500 (ECO scripts of 2640b57) built the B netlist and the B layout, 24 minutes (runs/eco_b.rst).
+* ``make signoff SIGNOFF_FLAGS=--record`` at bc97d00 wrote the views of both revisions and passed the base, but the B run failed on its power and drop checks with an error, because its power workload named the base's bench run.
+* With that fixed (17b0d40), ``make signoff SIGNOFF_FLAGS=--record`` rebuilt nothing, ran both sign-off runs and every own check, and ended with all passed (``build/signoff/summary.txt``, 17 of 17). Its figures are in runs/signoff.csv.
+* ``signoff run --release`` was then started on each revision, and the machine stopped before either ended: no release verdict was recorded.
+
+The commits after 17b0d40 change no build input, only CI (for which the layout path in signoff/spc.toml became a variable with the same default), the sign-off record, the run records and the documents. A second fresh clone that was to run ``make signoff`` in one go at 4642bd6 was stopped in detailed routing for lack of time, so a single uninterrupted run from an empty folder was not made.
+
+Results
+-------
+
+Verdicts of the recorded runs::
+
+    SIGNOFF PASS spc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spc_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+============================  ======================  ======================
+figure                        spc                     spc_b
+============================  ======================  ======================
+setup at SS, func             +19.4 ps                +19.2 ps
+setup at SS, shift            +38.9 ps                +39.0 ps
+hold at FF (both modes)       +8.4 ps                 +8.3 ps
+hold at TT                    +16.2 ps                +16.1 ps
+static drop VDD, VSS          0.98%, 0.86%            0.98%, 0.86%
+power, workload at TT         60.4 mW                 60.4 mW
+placed cells (sign-off)       43,238                  43,255
+instances (flow, no fill)     47,456                  47,473
+cell area                     5,775.5 um2             5,780.5 um2
+die area                      23,128.3 um2            23,128.3 um2
+coverage, lines and branches  100%, 100% (1 excl.)    100%, 100%
+mutants, control mutants      30/30, 19/20            30/30, 20/20
+ECO                           --                      17 added, 0 removed, 37 resized, 20 moved
+============================  ======================  ======================
+
+The worst functional setup path in both is a walker vector input into the write queue's parity tree, the worst shift path the test-mode reset bypass from ``rst_n`` into an SRAM address of bank 12, and the worst hold ``scan_ring_in`` into the first stage of the snapshot request synchronizer. ``make clock-report`` on the base: register mean 285.9 ps at SS with 65.8 ps of skew, SRAM clock pins 74.6 to 90.4 ps ahead of the mean, clock pin slew at TT 23.9 ps at the registers and 36.2 ps at the SRAMs. The B clock tree is the base's (``frozen`` clock_tree: 0 changes).
+
+Own checks
+----------
+
+All passed in the recorded ``make signoff``:
+
+* scan shift through all 17 chains of each routed netlist (5,762 scan flops in the base, all on a chain; 4,438 bits checked), and its rejection of a wrong chain length;
+* the four-state reset check on each revision's RTL (3,600 checks), and its rejection of a skipped reset;
+* Vt mix, 177 SLVT cells in each (0.37%, limit 28%), and its rejection of a 0% limit;
+* floorplan and scan targets on each routed database (aspect 1.7000, 52.85% at the floorplan, 54.05% and 54.08% routed without fill);
+* the stage check's stop on a shift bound tightened to 1,000 ps;
+* each revision's timing models against its flat routed block at SS, TT and FF (926 slacks of 468 ports within the tolerance), and the check's rejection of a damaged model;
+* the pin order of spc_b equal to the base's.
+
+Not run
+-------
+
+* No top-level timing run with the views. The block is flat, so flat timing across a hierarchy is the block's own timing, and a top that reads hold 4 to 6 ps worse than the block alone still leaves +2.3 ps or more at FF.
+* The SRAM timing, power and drop rest on the macro's typical view with 10% derates, so they are estimates.
+* The protocol models (``make model``) were not rerun for this release. The RTL has not changed since they last ran.
