@@ -53,6 +53,11 @@ ECO                           --                      17 added, 0 removed, 37 re
 
 The worst functional setup path in both is a walker vector input into the write queue's parity tree, the worst shift path the test-mode reset bypass from ``rst_n`` into an SRAM address of bank 12, and the worst hold ``scan_ring_in`` into the first stage of the snapshot request synchronizer. ``make clock-report`` on the base: register mean 285.9 ps at SS with 65.8 ps of skew, SRAM clock pins 74.6 to 90.4 ps ahead of the mean, clock pin slew at TT 23.9 ps at the registers and 36.2 ps at the SRAMs. The B clock tree is the base's (``frozen`` clock_tree: 0 changes).
 
+Protocol models
+---------------
+
+``make model`` ran at 020764c (rumur from Debian, 4 threads): all 11 runs ended as the model's Makefile expects. The five that must pass (``messages``, ``messages-liveness``, ``pipeline``, ``pipeline-subpages``, ``pipeline-liveness``) and the B revision's ``pipeline-head-yields`` passed, at 6,331,418, 231,202, 2,346,912, 3,192,432, 72,838 and 2,189,136 states; the five broken variants each failed on the expected assertion (acknowledged while a revoked store can still commit, or is committed and undrained).
+
 Own checks
 ----------
 
@@ -71,4 +76,3 @@ Not run
 
 * No top-level timing run with the views. The block is flat, so flat timing across a hierarchy is the block's own timing, and a top that reads hold 4 to 6 ps worse than the block alone still leaves +2.3 ps or more at FF.
 * The SRAM timing, power and drop rest on the macro's typical view with 10% derates, so they are estimates.
-* The protocol models (``make model``) were not rerun for this release. The RTL has not changed since they last ran.
