@@ -1,12 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 delivers both revisions of the block, the base ``spc`` and the B revision ``spc_b``, as GDS and hand-off views, signed off against the locked limits. The base was rebuilt from RTL with the flow of 5bbb12d, and the B layout is the ECO of ``flow/eco_b.tcl`` on that routed base. RTL frozen at b3efbe4, B change in eco/spc_b.patch.
+Release 1.0 delivers both revisions of the block, the base ``spc`` and the B revision ``spc_b``, as GDS and hand-off views, signed off against the locked limits. The base is built from RTL by the flow, unchanged since 5bbb12d, and the B layout is the ECO of ``flow/eco_b.tcl`` on that routed base. RTL frozen at b3efbe4, B change in eco/spc_b.patch.
 
-Commands, in a fresh clone with build/ a link to a new folder under /var/cache::
+Commands, in a fresh clone of 020764c with build/ a link to a new, empty folder under /var/cache::
 
-    make gds
-    make eco-synth eco
     make signoff SIGNOFF_FLAGS=--record
     signoff run signoff/spc.toml --release -j 7 --out build/signoff/release
     signoff run signoff/spc_b.toml --release -j 7 --out build/signoff/release_b
@@ -14,24 +12,37 @@ Commands, in a fresh clone with build/ a link to a new folder under /var/cache::
 How the runs went
 -----------------
 
-The runs were made in one fresh clone, whose build/ was a link to a new, empty folder under /var/cache. The clone was brought forward with ``git pull`` between runs as the closure went on, and make redid a stage only where its inputs' content had changed.
+``make signoff SIGNOFF_FLAGS=--record`` ran once, uninterrupted, from the empty folder, and ended with exit status 0 in 1 hour 54 minutes (OpenROAD on 8 threads, pinned to 8 cores). The times are those of the stage outputs:
 
-* ``make gds`` at 8a4cea6 built synthesis, floorplan and placement, and the stage check stopped global routing on shift mode (runs/mode_check.rst).
-* ``make gds`` at 5bbb12d rebuilt the clock stage and routing, 56 minutes, with both modes passing at every stage. Synthesis, floorplan and placement stayed, since their inputs had not changed.
-* ``make eco-synth eco`` at ccf3500 (ECO scripts of 2640b57) built the B netlist and the B layout, 24 minutes (runs/eco_b.rst).
-* ``make signoff SIGNOFF_FLAGS=--record`` at bc97d00 wrote the views of both revisions and passed the base, but the B run failed on its power and drop checks with an error, because its power workload named the base's bench run.
-* With that fixed (17b0d40), ``make signoff SIGNOFF_FLAGS=--record`` rebuilt nothing, ran both sign-off runs and every own check, and ended with all passed (``build/signoff/summary.txt``, 17 of 17). Its figures are in runs/signoff.csv.
-* ``signoff run --release`` was then started on each revision, and the machine stopped before either ended: no release verdict was recorded.
+============================================  ==========
+stage                                         finished
+============================================  ==========
+synthesis, floorplan, placement (``spc``)     +4 min
+clock tree, with both modes' stage check      +12 min
+global and detailed routing, fill             +52 min
+GDS                                           +53 min
+B netlist from the patched RTL                +53 min
+B ECO on the routed base, to GDS              +73 min
+hand-off views of both revisions              before the sign-off runs
+``spc`` sign-off run (beside the B run)       +92 min
+``spc_b`` sign-off run, own checks            +113 min
+============================================  ==========
 
-The commits after 17b0d40 change no build input, only CI (for which the layout path in signoff/spc.toml became a variable with the same default), the sign-off record, the run records and the documents. A second fresh clone that was to run ``make signoff`` in one go at 4642bd6 was stopped in detailed routing for lack of time, so a single uninterrupted run from an empty folder was not made.
+Every stage from the clock tree on passed the stage check in both modes. The recorded figures came out byte for byte the same as those that runs/signoff.csv already held from earlier runs of the same build inputs (at 17b0d40, in a clone brought forward between runs), so ``--record`` changed nothing in that file.
+
+The two release runs then ran side by side, 7 jobs each, on the databases that this ``make signoff`` built, and both passed with the release bars (``release`` true in each report, nothing in ``not_run``, every recorded figure measured again within its tolerance).
+
+Commits after 020764c change no build input, only this record and the README.
 
 Results
 -------
 
-Verdicts of the recorded runs::
+Verdicts, from ``make signoff SIGNOFF_FLAGS=--record`` and then from the release runs::
 
     SIGNOFF PASS spc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS spc_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS spc_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ============================  ======================  ======================
 figure                        spc                     spc_b
@@ -51,7 +62,7 @@ mutants, control mutants      30/30, 19/20            30/30, 20/20
 ECO                           --                      17 added, 0 removed, 37 resized, 20 moved
 ============================  ======================  ======================
 
-The worst functional setup path in both is a walker vector input into the write queue's parity tree, the worst shift path the test-mode reset bypass from ``rst_n`` into an SRAM address of bank 12, and the worst hold ``scan_ring_in`` into the first stage of the snapshot request synchronizer. ``make clock-report`` on the base: register mean 285.9 ps at SS with 65.8 ps of skew, SRAM clock pins 74.6 to 90.4 ps ahead of the mean, clock pin slew at TT 23.9 ps at the registers and 36.2 ps at the SRAMs. The B clock tree is the base's (``frozen`` clock_tree: 0 changes).
+The worst functional setup path in both is a walker vector input into the write queue's parity tree, the worst shift path the test-mode reset bypass from ``rst_n`` into an SRAM address of bank 12, and the worst hold ``scan_ring_in`` into the first stage of the snapshot request synchronizer. ``make clock-report``, run on the base after the release runs: register mean 285.9 ps at SS with 65.8 ps of skew, SRAM clock pins 74.6 to 90.4 ps ahead of the mean, clock pin slew at TT 23.9 ps at the registers and 36.2 ps at the SRAMs. The B clock tree is the base's (``frozen`` clock_tree: 0 changes).
 
 Protocol models
 ---------------
@@ -61,7 +72,7 @@ Protocol models
 Own checks
 ----------
 
-All passed in the recorded ``make signoff``:
+All passed in the same ``make signoff`` (``build/signoff/summary.txt``, 17 of 17):
 
 * scan shift through all 17 chains of each routed netlist (5,762 scan flops in the base, all on a chain; 4,438 bits checked), and its rejection of a wrong chain length;
 * the four-state reset check on each revision's RTL (3,600 checks), and its rejection of a skipped reset;

@@ -13,3 +13,4 @@ mode_check_first,2026-12-23,"2ba6fab (clock stage 828 hold buffers)",5_global_ro
 fresh_8a4cea6,2026-12-23,"8a4cea6, fresh clone",5_global_route (stopped by the stage check: shift -10.6 ps at SS on a 16 ps budget offset),-10.6 (stage check shift; +6.0 in repair),0,+10.2 (stage check at FF),0,not routed,5898 cells + 6001 SRAM
 release_base,2026-12-23,"5bbb12d flow in a fresh clone (RTL b3efbe4)",6_final and full sign-off (SIGNOFF PASS; 859 hold buffers; SRAM lead 74.6 to 90.4 ps at SS),+19.4 (sign-off func; +38.9 shift; +0.8 func and +4.1 shift at global route),0,+8.4 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5775 cells + 6001 SRAM
 release_eco_b,2026-12-23,"2640b57 ECO on the release base",6_final of spc_b and full sign-off (SIGNOFF PASS; 17 cells added),+19.2 (sign-off func; +39.0 shift; grant +33.3 on estimates),0,+8.3 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5780 cells + 6001 SRAM
+release_1_0,2026-12-23,"020764c, fresh clone, one uninterrupted make signoff",6_final and full sign-off of spc and spc_b (SIGNOFF PASS each; 17 of 17 own checks; signoff run --release PASS each; figures identical to release_base and release_eco_b),+19.4 spc / +19.2 spc_b (sign-off func; +38.9 / +39.0 shift),0,+8.4 / +8.3 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5775 / 5780 cells + 6001 SRAM

@@ -4,7 +4,7 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 
 ![routed SPC](runs/spc_final.png)
 
-**Release 1.0.** Both revisions are built from commit 17b0d40 (flow, RTL, ECO and sign-off configurations), and later commits change only CI (for which the layout path in signoff/spc.toml became a variable with the same default), the sign-off record, run records and documents. In a fresh clone with an empty build folder, make built the base and the B ECO to GDS and the views of both, and `make signoff SIGNOFF_FLAGS=--record` ended **SIGNOFF PASS** for `spc` and for `spc_b`, with every own check passing. Its figures are in runs/signoff.csv. `signoff run --release` was started on each afterwards, and the machine stopped before either ended, so the release bars have not been run to a verdict (runs/release_1_0.rst). The clone was brought forward between runs as the closure went on, so no single uninterrupted `make signoff` from an empty folder was made at 17b0d40. Every figure below comes from those runs unless the row says otherwise.
+**Release 1.0**, at commit 020764c. In a fresh clone of that commit with an empty build folder, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` built the base from RTL and the B ECO to GDS, wrote the views of both, and ended **SIGNOFF PASS** for `spc` and for `spc_b`, with all 17 own checks passing (1 hour 54 minutes). `signoff run --release` then passed on each (runs/release_1_0.rst). The recorded figures (runs/signoff.csv) came out identical to those of the earlier runs of the same build inputs. Later commits change only this README and the release record. Every figure below comes from those runs unless the row says otherwise.
 
 ## Targets and results
 
