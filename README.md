@@ -45,7 +45,7 @@ Closed:
 Open: nothing is pending in signoff/pending.
 
 Known weaknesses:
-- One mutant survives in both revisions, the write queue's queue-full term. No input reaches it, because the base revision writes the head at the first edge after acceptance and the B revision grants the head whenever six entries are queued, so the queue never holds seven (doc/specification.rst).
+- One control mutant survives in the base, the write queue's queue-full term (mutant 90). No input reaches it, because the base revision writes the head at the first edge after acceptance and the B revision grants the head whenever six entries are queued, so the queue never holds seven (doc/specification.rst). In the B revision's run of release 1.0 the sign-off set the same mutant aside by its rule, without proof, and drew another, so it did not die there either: that run neither caught it nor counted it.
 - The worst functional setup path, a walker vector input through the write queue's parity tree, lost 15 ps in the rebuild that removed the hold buffers (+34.9 to +19.4 ps), and the cause was not traced.
 - The flow's stage check uses its own extraction, one RC corner for SS and FF, and reads hold a few ps better than sign-off.
 - The leaf-level clock skew (about 69 ps over the registers at SS) was not reduced. The chain order takes it off the shift paths, but functional hold still sees it.
