@@ -1,16 +1,25 @@
 SHELL := /bin/bash
 SHADOW_ENTRIES ?= 128
 
-BUILD := build/spc
+# CONFIG names the layout: spc is the release, spc_compact the compact
+# derivative of the same netlist, with its settings in flow/spc_compact.tcl.
+CONFIG ?= spc
+export SPC_CONFIG := $(CONFIG)
+BUILD := build/$(CONFIG)
 LOGS := $(BUILD)/logs
-# OpenROAD runs 8 threads (spc_setup.tcl), held to 8 cores.
+# OpenROAD runs 8 threads for the release and 7 for the derivative
+# (flow/spc_setup.tcl, flow/spc_compact.tcl), each held to cores of its own.
+ifeq ($(CONFIG),spc)
 CPUS ?= 7-14
+else
+CPUS ?= 0-6
+endif
 OPENROAD := taskset -c $(CPUS) openroad -no_init -exit
 export FLOW_HOME ?= /opt/orfs/flow
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
-SETUP := flow/spc_setup.tcl flow/lib.tcl
+SETUP := flow/spc_setup.tcl flow/lib.tcl $(wildcard flow/$(CONFIG).tcl)
 STAGE_CHECKS := flow/repair.tcl flow/modes.tcl flow/mode_check.tcl
 
 .DELETE_ON_ERROR:
@@ -29,6 +38,7 @@ define stamp
 endef
 
 # SYNTHESIS
+ifeq ($(CONFIG),spc)
 $(BUILD)/1_synth.inputs: FORCE
 	$(call stamp,$(RTL) flow/synth.tcl flow/spc_setup.tcl,SHADOW_ENTRIES=$(SHADOW_ENTRIES))
 
@@ -36,6 +46,17 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
 	SYNTH_OUT=$@ SHADOW_ENTRIES=$(SHADOW_ENTRIES) yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
 	  || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	@grep -A3 "Chip area for top module" $(BUILD)/1_synth_stat.txt
+
+else
+# A derivative lays out the release's netlist. It is made here only when it
+# is missing, so that the two flows can run side by side once it exists.
+$(BUILD)/1_synth.v: build/spc/1_synth.v
+	@mkdir -p $(BUILD) $(LOGS)
+	cp $< $@
+
+build/spc/1_synth.v:
+	$(MAKE) CONFIG=spc synth
+endif
 
 synth: $(BUILD)/1_synth.v
 
@@ -74,7 +95,7 @@ place: $(BUILD)/3_place.odb
 
 # SCAN CHAINS AND CLOCK TREE
 $(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/scan.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
+	$(call stamp,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/scan.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 \
@@ -108,9 +129,21 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.inputs
 gds: $(BUILD)/6_final.gds
 
 # SIGN-OFF
-# The whole run and the own checks, outside CI. It takes hours.
-signoff: $(BUILD)/6_final.gds eco-synth eco views-all
+# Both outlines are built side by side on their own cores, each to GDS with
+# its B revision and views, then every level is signed off and checked.
+# Outside CI: it takes hours.
+# A layout that fails still leaves the other's levels to be signed off, and
+# the failure is counted at the end.
+signoff:
+	$(MAKE) CONFIG=spc synth eco-synth
+	mkdir -p build/signoff
+	rm -f build/signoff/layouts_failed
+	$(MAKE) -k -j2 layout-spc layout-spc_compact || touch build/signoff/layouts_failed
 	scripts/signoff.sh
+
+.PHONY: layout-spc layout-spc_compact
+layout-spc layout-spc_compact: layout-%:
+	$(MAKE) CONFIG=$* gds eco-synth eco views-all
 
 # CHECKS
 # The CI flow: synthesis through global placement, then each mode's
@@ -125,7 +158,7 @@ check-floorplan: $(BUILD)/3_place.odb
 # CLOCK ARRIVALS
 # Every register and SRAM clock pin at each corner, on the routed database
 # with sign-off's extracted parasitics (run make signoff first).
-CLOCK_SPEF_DIR ?= build/signoff/full/parasitics
+CLOCK_SPEF_DIR ?= build/signoff/$(CONFIG)/parasitics
 .PHONY: clock-report
 clock-report: $(BUILD)/6_final.odb
 	@for corner in SS TT FF; do \
@@ -144,17 +177,17 @@ $(BUILD)/power_sources.txt: $(BUILD)/2_floorplan.odb flow/power_sources.tcl
 
 .PHONY: check-power-sources
 check-power-sources: $(BUILD)/power_sources.txt
-	python3 scripts/check_power_sources.py signoff/spc.toml $<
+	python3 scripts/check_power_sources.py signoff/$(CONFIG).toml $<
 
 early: $(BUILD)/3_place.odb
-	signoff run signoff/spc.toml --early $(BUILD)/3_place.odb
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/3_place.odb
 
-image: runs/spc_place.png runs/spc_final.png
+image: runs/$(CONFIG)_place.png runs/$(CONFIG)_final.png
 
-runs/spc_place.png: $(BUILD)/3_place.odb flow/image.py
+runs/$(CONFIG)_place.png: $(BUILD)/3_place.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(BUILD)/3_place.def $@
 
-runs/spc_final.png: $(BUILD)/6_final.odb flow/image.py
+runs/$(CONFIG)_final.png: $(BUILD)/6_final.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(BUILD)/6_final.def $@
 
 clean:

@@ -102,3 +102,43 @@ These were found after the RTL was written, by the testbench and the protocol mo
      - low
      - Fixed in ``spc_ring_node``: after a ring reset the node acknowledges a request that it already sees without capturing it, and captures the next one. ERRORS and STATUS read 0 until then, within 8 ring periods of the first edge out of reset (doc/interface.rst).
      - ``test=reset_both`` (its snapshot phases, also run alone by ``+test=reset_snapshot``)
+
+Compact derivative
+------------------
+
+The compact outline was reviewed by reading, against its budgets, before its first run. Each row names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A 19 um central channel would carry about 606 nets at the cut between the third and fourth pin channels on about 650 M4 and M6 tracks, 94% full against 63% in the release.
+     - high
+     - Tracks budgeted at each cut with the nets of the release's routed layout, and M6 over both macro rows taken as routing for the east-west buses, with the straps at the release's pitch.
+     - runs/compact_floorplan.rst: per-cut nets and tracks of the release, the first compact global route with no overflow and its congestion map.
+   * - C2
+     - The floorplan check held to the release's 52% fails on the compact outline, which the same netlist fills to about 62 to 65%.
+     - medium
+     - doc/specification.rst derives 64.6% for the compact. The check reads each configuration's own figure (``utilization_target``).
+     - ``make CONFIG=spc_compact check-floorplan`` in CI and ``check-floorplan-final`` in ``make signoff``, and the check's selftest on a moved pin.
+   * - C3
+     - A smaller core alone was expected to leave about 62 ps of register skew against the 50 ps target.
+     - medium
+     - flow/clock_balance.tcl measures the gated and free registers after the tree, puts buffers ahead of the group gates while the gated mean trails the free mean by more than 6 ps, and pads early leaves to within 20 ps of the latest. Root buffers keep the SRAM lead.
+     - runs/compact_clock.rst: ``make clock-report`` at SS, TT and FF on the compact routed layout with sign-off's parasitics.
+   * - C4
+     - The pin channels keep their area, so the east region and the central channel lose 24 and 32% of theirs, and the average density hides it.
+     - medium
+     - Regions sized from the cell area that the release places in each, the bank-arbitration region widened to 21.6 um.
+     - runs/compact_floorplan.rst: per-region cell area and hold buffers of the release and of the compact placement.
+   * - C5
+     - An outline chosen by area alone leaves the core off the row and M4 track grid.
+     - low
+     - Outline 179.928 x 105.84 um, on the 3.672m x 2.16m um grid at m = 49.
+     - The floorplan check's aspect and grid figures on the compact database and the sign-off goal ``die_area_um2``.

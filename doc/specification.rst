@@ -161,3 +161,81 @@ The grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and an M8 and M
 The static drop must stay within 2% on each rail, with 1.8 mW added for each macro. The chip's own drop to the block's pins comes on top of this, so the 2% is the block's share of the chip's budget.
 
 The block is fed only where the chip's bumps land on its M9 straps, not along the whole length of every strap, because a grid fed everywhere shows almost no drop. We assume bumps on a 50 um grid for each rail, with VDD and VSS staggered by 25 um and a VSS bump on the block's lower left corner. Each bump whose 16 um pad lies over the block feeds every M9 strap of its rail whose centre line lies under the pad, at up to three points spread over the part of the pad on the strap; eight VDD and fifteen VSS bumps reach a strap. The feed points are listed under ``power.sources`` in the sign-off configuration, generated from the floorplan's straps by flow/power_sources.tcl, and ``make check-power-sources`` compares the two.
+
+Compact derivative
+------------------
+
+``spc_compact`` lays the same netlist out again in a smaller outline, for a slot in the core floorplan with less room, and ``spc_compact_b`` is the B ECO on that layout. Only the floorplan, pins, grid, placement, clock tree and routing differ from the release. Their settings are in flow/spc_compact.tcl, which the flow reads after its own when ``SPC_CONFIG`` (``make CONFIG=spc_compact``) names it.
+
+Outline
+~~~~~~~
+
+The die must be at most 85% of the release's 23,128.3 um2, that is 19,659 um2, at 1.7 to 1. The release's grid stands. The die height is a multiple of 2.16 um, so that the core (inside the same 2.16 um margin) is a whole number of row pairs and both macro rows sit on rows and M4 tracks (45 tracks of 48 nm). The width is 1.7 times that, 3.672 um a step, which is 68 sites of 54 nm. A die of m steps is therefore 3.672m by 2.16m um, or 7.932m² um2, and m = 49 is the largest under the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``spc``
+     - ``spc_compact``
+   * - die
+     - 198.288 x 116.64 um, 23,128.3 um2
+     - 179.928 x 105.84 um, 19,043.6 um2 (82.3%)
+   * - core
+     - 193.968 x 112.32 um, 21,786 um2
+     - 175.608 x 101.52 um, 17,828 um2
+   * - central channel height
+     - 28.32 um
+     - 17.52 um
+   * - east region width
+     - 87.73 um
+     - 69.37 um
+   * - utilization at the floorplan
+     - 52%
+     - 64.6%
+   * - bank-arbitration region
+     - 16.2 x 26.16 um
+     - 21.6 x 15.36 um
+
+Utilization counts standard cells and macros over the core, as for the release, so the same cells and SRAMs give 64.6% in the smaller core. The floorplan check holds each configuration to its own figure, within one point.
+
+Regions
+~~~~~~~
+
+The macro array keeps its 106 um width, its two rows and its 8.64 um pin channels, so the whole loss falls on the east region and the central channel. The cell area that each region holds in the detailed placement of each outline (taps and fill left out) is below, from ``scripts/region_budget.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - ``spc`` room
+     - ``spc`` cells
+     - ``spc_compact`` room
+     - ``spc_compact`` cells
+   * - east of the array
+     - 9,854 um2
+     - 4,018 um2 (40.8%)
+     - 7,042 um2
+     - 3,746 um2 (53.2%)
+   * - central channel
+     - 3,009 um2
+     - 907 um2 (30.2%)
+     - 1,861 um2
+     - 854 um2 (45.9%)
+   * - bank arbitration, part of the channel
+     - 424 um2
+     - 109 um2 (25.6%)
+     - 332 um2
+     - 109 um2 (32.7%)
+   * - pin channels 1 to 4
+     - 729 um2 each
+     - 5 to 202 um2 (1 to 28%)
+     - 729 um2 each
+     - 65 to 277 um2 (9 to 38%)
+
+The pin channels hold little of the logic, so the placer moves some of the east's logic into them. The bank-arbitration region is made wider (21.6 um) to keep most of its area in the lower channel, since it holds the 40 spares and the B revision's new cells.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+Every bank's read data and every port's address and write data cross the array from west to east. The macros block M1 to M4 only, so a net crosses a north-south cut on M2 or M4 in the central channel, or on M6 anywhere. In the release's routed layout the cut between the third and fourth pin channels carried 548 wires in the channel (215 on M2, 300 on M4, 33 on M6) and 282 on M6 over the macro rows, for 791 nets whose pins lie on both sides. The compact channel has 365 M4 tracks and 240 free M6 tracks against 590 and 387 in the release, so the east-west buses must use M6 over the macro rows, where each cut has 1,136 free tracks after the straps (1,312 less 176). The M6 straps keep the release's 5.4 um pitch, since the rows' M6 is already more than the buses need.

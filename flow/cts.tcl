@@ -47,7 +47,6 @@ estimate_parasitics -placement
 # channel gets a buffer at its middle, fed from the tree net whose arrival
 # puts the SRAM clock pins about sram_lead ahead of the register mean at SS
 # (about two thirds of that at TT and half at FF).
-set sram_lead 85
 
 proc rise_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -79,6 +78,11 @@ proc sram_of {gate} {
     }
   }
   error "no SRAM behind [$gate getName]"
+}
+
+# BALANCE
+if {$clock_balance} {
+  source flow/clock_balance.tcl
 }
 
 set channels {}

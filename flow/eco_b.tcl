@@ -4,6 +4,9 @@ source flow/eco_query.tcl
 
 set base_dir $::env(ECO_BASE)
 set build_dir build/spc_b
+if {[info exists ::env(ECO_OUT)]} {
+  set build_dir $::env(ECO_OUT)
+}
 if {[info exists ::env(ECO_THREADS)]} {
   set threads $::env(ECO_THREADS)
 }

@@ -2,6 +2,9 @@ source flow/spc_setup.tcl
 source flow/lib.tcl
 source flow/modes.tcl
 set build_dir build/spc_b
+if {[info exists ::env(ECO_OUT)]} {
+  set build_dir $::env(ECO_OUT)
+}
 if {[info exists ::env(ECO_THREADS)]} {
   set threads $::env(ECO_THREADS)
 }

@@ -1,6 +1,12 @@
 # DESIGN
+# SPC_CONFIG names a layout of the same netlist. The release is spc, and a
+# derivative's own settings follow the release's at the end of this file.
 set design spc
-set build_dir build/spc
+set config spc
+if {[info exists ::env(SPC_CONFIG)]} {
+  set config $::env(SPC_CONFIG)
+}
+set build_dir build/$config
 set rtl_files [lsort [glob rtl/*.sv]]
 if {![info exists shadow_entries]} {
   set shadow_entries 128
@@ -58,6 +64,7 @@ set site asap7sc7p5t
 set die_width 198.288
 set die_height 116.64
 set core_margin 2.16
+set utilization_target 52.0
 
 # Macro rows: pairs face each other across a pin channel and stand back to
 # back with the next pair.
@@ -96,3 +103,14 @@ set hold_margin 20
 # PLACEMENT
 set place_density 0.62
 set threads 8
+
+# CLOCK TREE
+# The release's tree is the tool's alone. The SRAM clock pins are aimed this
+# far ahead of the register mean at SS.
+set clock_balance 0
+set sram_lead 85
+
+# DERIVATIVE
+if {$config ne "spc"} {
+  source flow/$config.tcl
+}

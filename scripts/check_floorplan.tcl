@@ -93,8 +93,8 @@ set floorplan_utilization [utilization $floorplan_block]
 set placed_utilization [utilization $block]
 puts [format "utilization %.2f%% at the floorplan, %.2f%% in %s" \
   $floorplan_utilization $placed_utilization [file tail $design_file]]
-if {abs($floorplan_utilization - 52.0) > 1.0} {
-  fail [format "utilization %.2f%% at the floorplan, 52 +/- 1 expected" $floorplan_utilization]
+if {abs($floorplan_utilization - $utilization_target) > 1.0} {
+  fail [format "utilization %.2f%% at the floorplan, %.1f +/- 1 expected" $floorplan_utilization $utilization_target]
 }
 
 # PIN SIDES

@@ -24,9 +24,9 @@ check-xprop-selftest: $(XPROP_DIR)/xprop.vvp
 
 # Each own check must reject a bad input: a pin moved to the wrong edge, a
 # constraint on a port that does not exist, and a skipped reset.
-SELFTEST_DIR := build/selftest
+SELFTEST_DIR := $(BUILD)/selftest
 
-$(SELFTEST_DIR)/pin_moved.def: build/spc/3_place.odb scripts/move_pin.tcl
+$(SELFTEST_DIR)/pin_moved.def: $(BUILD)/3_place.odb scripts/move_pin.tcl
 	mkdir -p $(SELFTEST_DIR)
 	CHECK_DATABASE=$< MOVED_DEF=$@ openroad -no_init -exit scripts/move_pin.tcl > $(SELFTEST_DIR)/move_pin.log 2>&1
 
@@ -36,21 +36,21 @@ $(SELFTEST_DIR)/bad_func.sdc: constraints/spc_func.sdc constraints/spc_common.sd
 	sed 's/walker_req_valid/walker_req_vld/g' $< > $@
 
 .PHONY: check-selftest
-check-selftest: check-xprop-selftest $(SELFTEST_DIR)/pin_moved.def $(SELFTEST_DIR)/bad_func.sdc build/spc/power_sources.txt
+check-selftest: check-xprop-selftest $(SELFTEST_DIR)/pin_moved.def $(SELFTEST_DIR)/bad_func.sdc $(BUILD)/power_sources.txt
 	CHECK_DATABASE=$(SELFTEST_DIR)/pin_moved.def openroad -no_init -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/floorplan.log 2>&1; \
 	  status=$$?; grep "^FAIL" $(SELFTEST_DIR)/floorplan.log; [ $$status -ne 0 ] && grep -q "^FAIL pin lookup0_valid" $(SELFTEST_DIR)/floorplan.log
-	CHECK_DATABASE=build/spc/3_place_gp.odb CHECK_MODE=func CHECK_SDC=$(SELFTEST_DIR)/bad_func.sdc openroad -no_init -exit flow/gpl_check.tcl > $(SELFTEST_DIR)/gpl_check.log 2>&1; \
+	CHECK_DATABASE=$(BUILD)/3_place_gp.odb CHECK_MODE=func CHECK_SDC=$(SELFTEST_DIR)/bad_func.sdc openroad -no_init -exit flow/gpl_check.tcl > $(SELFTEST_DIR)/gpl_check.log 2>&1; \
 	  status=$$?; grep "^FAIL" $(SELFTEST_DIR)/gpl_check.log; [ $$status -ne 0 ] && grep -q "matches nothing" $(SELFTEST_DIR)/gpl_check.log
-	sed '0,/\["M9", [0-9.]*, /s//["M9", 1.00, /' signoff/spc.toml > $(SELFTEST_DIR)/moved_source.toml
-	! python3 scripts/check_power_sources.py $(SELFTEST_DIR)/moved_source.toml build/spc/power_sources.txt
+	sed '0,/\["M9", [0-9.]*, /s//["M9", 1.00, /' signoff/$(CONFIG).toml > $(SELFTEST_DIR)/moved_source.toml
+	! python3 scripts/check_power_sources.py $(SELFTEST_DIR)/moved_source.toml $(BUILD)/power_sources.txt
 	@echo "every own check rejected its bad input"
 
 # SCAN SHIFT
 # The routed netlist shifts a random stream through every chain, with cell
 # models read from the SS Liberty files. The chain lengths come from tracing
 # the database, and every scan flop must sit on a chain.
-SCAN_DIR ?= build/scan
-SCAN_DATABASE ?= build/spc/6_final.odb
+SCAN_DIR ?= $(BUILD)/scan
+SCAN_DATABASE ?= $(BUILD)/6_final.odb
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -94,14 +94,14 @@ model:
 # VT MIX
 # SLVT may be at most 28% of the instances; a limit of 0% must fail.
 .PHONY: check-vt check-vt-selftest
-FINAL_DATABASE ?= build/spc/6_final.odb
+FINAL_DATABASE ?= $(BUILD)/6_final.odb
 
 check-vt: $(FINAL_DATABASE)
 	CHECK_DATABASE=$< SLVT_LIMIT_PCT=28 openroad -no_init -exit scripts/check_vt.tcl 2>&1 | grep -E "^(cells|PASS|FAIL)"; exit $${PIPESTATUS[0]}
 
 check-vt-selftest: $(FINAL_DATABASE)
-	! CHECK_DATABASE=$< SLVT_LIMIT_PCT=0 openroad -no_init -exit scripts/check_vt.tcl > build/check_vt_selftest.log 2>&1
-	grep -q "^FAIL SLVT share" build/check_vt_selftest.log
+	! CHECK_DATABASE=$< SLVT_LIMIT_PCT=0 openroad -no_init -exit scripts/check_vt.tcl > $(BUILD)/check_vt_selftest.log 2>&1
+	grep -q "^FAIL SLVT share" $(BUILD)/check_vt_selftest.log
 
 # The same floorplan targets on the routed design, with the chains required
 .PHONY: check-floorplan-final
@@ -111,17 +111,17 @@ check-floorplan-final: $(FINAL_DATABASE)
 # MODE CHECK
 # The stage check must stop a stage on a shift-mode bound tightened from
 # 1,111 to 1,000 ps, which the test-mode reset bypass into the SRAMs misses.
-MODES_DIR := build/selftest/modes
+MODES_DIR := $(BUILD)/selftest/modes
 
 .PHONY: check-modes-selftest
-check-modes-selftest: build/spc/4_cts.odb
+check-modes-selftest: $(BUILD)/4_cts.odb
 	rm -rf $(MODES_DIR)
 	mkdir -p $(MODES_DIR)
 	cp $< $(MODES_DIR)/4_cts.odb
 	sed 's/^set crossing_bound 1111$$/set crossing_bound 1000/' constraints/spc_common.sdc > $(MODES_DIR)/spc_common.sdc
 	grep -q "^set crossing_bound 1000$$" $(MODES_DIR)/spc_common.sdc
 	cp constraints/spc_shift.sdc $(MODES_DIR)/
-	CHECK_SDC_shift=$(MODES_DIR)/spc_shift.sdc openroad -no_init -exit scripts/stop_stage.tcl > $(MODES_DIR)/stop_stage.log 2>&1
+	MODES_DIR=$(MODES_DIR) CHECK_SDC_shift=$(MODES_DIR)/spc_shift.sdc openroad -no_init -exit scripts/stop_stage.tcl > $(MODES_DIR)/stop_stage.log 2>&1
 	grep -E "^(modes:|FAIL|PASS|stopped)" $(MODES_DIR)/stop_stage.log
 	grep -q "^FAIL 4_cts shift: negative slack" $(MODES_DIR)/stop_stage.log
 	grep -q "^PASS 4_cts func" $(MODES_DIR)/stop_stage.log

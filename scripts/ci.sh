@@ -30,6 +30,24 @@ signoff_verdict() {
     esac
 }
 
+# COMPACT OUTLINE
+# The derivative's flow runs beside the release's, on its own cores, and its
+# results are read once the release's steps are done.
+mkdir -p build
+make CONFIG=spc synth > build/ci_synth.log 2>&1 || { cat build/ci_synth.log; exit 1; }
+compact_steps() {
+    step "compact: flow to global placement" make CONFIG=spc_compact gpl-check
+    step "compact: signoff early" signoff_verdict signoff run signoff/spc_compact.toml --early build/spc_compact/3_place_gp.odb
+    step "compact: detailed placement" make CONFIG=spc_compact build/spc_compact/3_place.odb
+    step "compact: outline goal" signoff_verdict signoff run signoff/spc_compact.toml -D database=build/spc_compact/3_place.odb --only lock,design,bench,placement,goals --out build/signoff/ci-compact-goals
+    step "compact: floorplan and scan targets" make CONFIG=spc_compact check-floorplan
+    step "compact: power feed points on the M9 straps" make CONFIG=spc_compact check-power-sources
+    echo "$passed $failed ${failures[*]:-}" > build/ci_compact.result
+}
+compact_steps > build/ci_compact.log 2>&1 &
+compact_job=$!
+
+# RELEASE OUTLINE
 # The goals include the outline, which needs a layout, so the function
 # checks run on the detailed placement once the flow has built it.
 step "flow to global placement" make gpl-check
@@ -40,6 +58,18 @@ step "signoff early" signoff_verdict signoff run signoff/spc.toml --early build/
 step "floorplan and scan targets" make check-floorplan
 step "power feed points on the M9 straps" make check-power-sources
 step "own checks fail on bad input" make check-selftest
+
+wait "$compact_job"
+cat build/ci_compact.log
+if [ -f build/ci_compact.result ]; then
+    read -r compact_passed compact_failed compact_failures < build/ci_compact.result
+    passed=$((passed + compact_passed))
+    failed=$((failed + compact_failed))
+    [ -n "$compact_failures" ] && failures+=("compact lane: $compact_failures")
+else
+    failed=$((failed + 1))
+    failures+=("compact lane: no result")
+fi
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

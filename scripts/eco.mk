@@ -1,24 +1,29 @@
 # B REVISION
 # The frozen RTL with the B change applied to a copy. signoff/spc_b.toml
 # reads it through design_b.json.
-SPC_B := build/spc_b
-$(SPC_B)/rtl/.patched: $(RTL) eco/spc_b.patch
-	rm -rf $(SPC_B)/rtl
-	mkdir -p $(SPC_B)
-	cp -r rtl $(SPC_B)/rtl
-	patch -s -p1 -d $(SPC_B) < eco/spc_b.patch
+# Both outlines share the patched copy in build/spc_b.
+SPC_B := $(BUILD)_b
+build/spc_b/rtl/.patched: $(RTL) eco/spc_b.patch
+	rm -rf build/spc_b/rtl
+	mkdir -p build/spc_b
+	cp -r rtl build/spc_b/rtl
+	patch -s -p1 -d build/spc_b < eco/spc_b.patch
 	touch $@
 
 .PHONY: eco-rtl eco-synth eco
-eco-rtl: $(SPC_B)/rtl/.patched
+eco-rtl: build/spc_b/rtl/.patched
 
 # The layout is an ECO on a copy of the routed base, which is never rebuilt
 # from here. The sessions run ECO_THREADS threads on ECO_CPUS.
-ECO_BASE ?= build/spc
+ECO_BASE ?= $(BUILD)
 ECO_CPUS ?= $(CPUS)
+ifeq ($(CONFIG),spc)
 ECO_THREADS ?= 8
+else
+ECO_THREADS ?= 7
+endif
 ECO_LOGS := $(SPC_B)/logs
-ECO_OPENROAD := ECO_BASE=$(ECO_BASE) ECO_THREADS=$(ECO_THREADS) taskset -c $(ECO_CPUS) openroad -no_init -exit
+ECO_OPENROAD := ECO_BASE=$(ECO_BASE) ECO_OUT=$(SPC_B) ECO_THREADS=$(ECO_THREADS) taskset -c $(ECO_CPUS) openroad -no_init -exit
 
 define eco_stamp
 	@mkdir -p $(ECO_LOGS)
@@ -29,6 +34,7 @@ endef
 # SYNTHESIS
 # The base's script on the patched copy. This netlist is what the ECO is
 # proved against.
+ifeq ($(CONFIG),spc)
 $(SPC_B)/1_synth.inputs: $(SPC_B)/rtl/.patched FORCE
 	$(call eco_stamp,$(SPC_B)/rtl/*.sv flow/synth.tcl flow/spc_setup.tcl,SHADOW_ENTRIES=$(SHADOW_ENTRIES))
 
@@ -36,6 +42,16 @@ $(SPC_B)/1_synth.v: $(SPC_B)/1_synth.inputs
 	TMPDIR=/tmp SYNTH_OUT=$@ RTL_DIR=$(SPC_B)/rtl SHADOW_ENTRIES=$(SHADOW_ENTRIES) taskset -c $(ECO_CPUS) yosys -c flow/synth.tcl \
 	  > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
 	@grep -A3 "Chip area for top module" $(SPC_B)/1_synth_stat.txt
+
+else
+# A derivative's B layout is proved against the release's B netlist.
+$(SPC_B)/1_synth.v: build/spc_b/1_synth.v
+	@mkdir -p $(ECO_LOGS)
+	cp $< $@
+
+build/spc_b/1_synth.v:
+	$(MAKE) CONFIG=spc eco-synth
+endif
 
 eco-synth: $(SPC_B)/1_synth.v
 
@@ -70,8 +86,8 @@ eco: $(SPC_B)/6_final.gds
 # GRANT ON EXTRACTED WIRES
 # The grant paths of the base and of the ECO, both modes, with the parasitics
 # that sign-off extracted from each (run make signoff first).
-ECO_BASE_SPEF ?= build/signoff/full/parasitics
-ECO_SPEF ?= build/signoff/full_b/parasitics
+ECO_BASE_SPEF ?= build/signoff/$(CONFIG)/parasitics
+ECO_SPEF ?= build/signoff/$(CONFIG)_b/parasitics
 .PHONY: eco-timing
 eco-timing: $(SPC_B)/6_final.odb
 	@for mode in func shift; do \

@@ -1,75 +1,79 @@
 #!/usr/bin/env bash
-# Runs the whole sign-off and the project's own checks on both revisions,
-# keeps going after a failure, and writes what failed.
+# Runs the whole sign-off and the project's own checks on every level, keeps
+# going after a failure, and writes what failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-summary=build/signoff/summary.txt
 mkdir -p build/signoff
+summary=build/signoff/summary.txt
 : > "$summary"
-failed=0
 
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        echo "passed: $name" >> "$summary"
-    else
-        echo "FAILED: $name" >> "$summary"
-        failed=$((failed + 1))
+# Each outline is a lane on its own cores: the sign-off runs of its base and
+# B revision, then its own checks. SIGNOFF_FLAGS go to the compact levels.
+# The release's levels run without them, so their figures are checked
+# against the recorded ones and the two lanes never write runs/signoff.csv
+# together.
+lane() {
+    local config=$1 cpus=$2 flags=$3
+    local lane_summary=build/signoff/summary_$config.txt
+    : > "$lane_summary"
+
+    step() {
+        local name=$1
+        shift
+        echo "=== $name"
+        if "$@"; then
+            echo "passed: $name" >> "$lane_summary"
+        else
+            echo "FAILED: $name" >> "$lane_summary"
+        fi
+    }
+
+    signoff_level() {
+        local level=$1
+        taskset -c "$cpus" signoff run "signoff/$level.toml" -j 7 $flags --out "build/signoff/$level" \
+            > "build/signoff/$level.log" 2>&1
+        cat "build/signoff/$level.log"
+        tail -n 1 "build/signoff/$level.log" | grep -q "^SIGNOFF PASS"
+    }
+
+    local b="FINAL_DATABASE=build/${config}_b/6_final.odb"
+    step "$config: signoff run" signoff_level "$config"
+    step "${config}_b: signoff run" signoff_level "${config}_b"
+    if [ "$config" = spc ]; then
+        # The four-state check reads the RTL, which both outlines share.
+        step "spc: four-state reset check" make check-xprop
+        step "spc: four-state check rejects a skipped reset" make check-xprop-selftest
+        step "spc_b: four-state reset check" make check-xprop XPROP_DESIGN=design_b.json XPROP_DIR=build/xprop_b
     fi
+    step "$config: scan shift" make CONFIG=$config check-scan
+    step "$config: scan shift rejects a wrong chain length" make CONFIG=$config check-scan-selftest
+    step "$config: Vt mix" make CONFIG=$config check-vt
+    step "$config: Vt mix rejects a 0% limit" make CONFIG=$config check-vt-selftest
+    step "$config: floorplan and scan targets, routed" make CONFIG=$config check-floorplan-final
+    step "$config: power feed points on the M9 straps" make CONFIG=$config check-power-sources
+    step "$config: stage check stops on a tightened shift bound" make CONFIG=$config check-modes-selftest
+    step "$config: timing models against the routed block" make CONFIG=$config check-views
+    step "$config: timing model check rejects a damaged model" make CONFIG=$config check-views-selftest
+    step "${config}_b: scan shift" make CONFIG=$config check-scan SCAN_DATABASE=build/${config}_b/6_final.odb SCAN_DIR=build/${config}_b/scan
+    step "${config}_b: Vt mix" make CONFIG=$config check-vt $b
+    step "${config}_b: floorplan and scan targets, routed" make CONFIG=$config check-floorplan-final $b
+    step "${config}_b: timing models against the routed block" make CONFIG=$config check-views-b
 }
 
-signoff_verdict() {
-    local log=$1
-    shift
-    "$@" 2>&1 | tee "$log"
-    tail -n 1 "$log" | grep -q "^SIGNOFF PASS"
-}
+lane spc 7-14 "" > build/signoff/lane_spc.log 2>&1 &
+release_lane=$!
+lane spc_compact 0-6 "${SIGNOFF_FLAGS:-}" > build/signoff/lane_spc_compact.log 2>&1 &
+compact_lane=$!
+wait "$release_lane" "$compact_lane"
 
-# The B revision's run goes in the background beside the base's, except
-# when the runs record their figures, since both write runs/signoff.csv.
-b_run() {
-    signoff run signoff/spc_b.toml -j 7 ${SIGNOFF_FLAGS:-} --out build/signoff/full_b > build/signoff/full_b.log 2>&1
-}
-b_job=""
-if [[ "${SIGNOFF_FLAGS:-}" != *--record* ]]; then
-    b_run &
-    b_job=$!
+cat build/signoff/lane_spc.log build/signoff/lane_spc_compact.log
+if [ -f build/signoff/layouts_failed ]; then
+    echo "FAILED: layouts (see the make output above)" >> "$summary"
 fi
-
-b_verdict() {
-    if [ -n "$b_job" ]; then
-        wait "$b_job"
-    else
-        b_run
-    fi
-    cat build/signoff/full_b.log
-    tail -n 1 build/signoff/full_b.log | grep -q "^SIGNOFF PASS"
-}
-
-# BASE REVISION
-step "spc: signoff run" signoff_verdict build/signoff/full.log signoff run signoff/spc.toml -j 7 ${SIGNOFF_FLAGS:-} --out build/signoff/full
-step "spc: scan shift" make check-scan
-step "spc: scan shift rejects a wrong chain length" make check-scan-selftest
-step "spc: four-state reset check" make check-xprop
-step "spc: four-state check rejects a skipped reset" make check-xprop-selftest
-step "spc: Vt mix" make check-vt
-step "spc: Vt mix rejects a 0% limit" make check-vt-selftest
-step "spc: floorplan and scan targets, routed" make check-floorplan-final
-step "spc: stage check stops on a tightened shift bound" make check-modes-selftest
-step "spc: timing models against the routed block" make check-views
-step "spc: timing model check rejects a damaged model" make check-views-selftest
-
-# B REVISION
-B="FINAL_DATABASE=build/spc_b/6_final.odb"
-step "spc_b: signoff run" b_verdict
-step "spc_b: scan shift" make check-scan SCAN_DATABASE=build/spc_b/6_final.odb SCAN_DIR=build/scan_b
-step "spc_b: four-state reset check" make check-xprop XPROP_DESIGN=design_b.json XPROP_DIR=build/xprop_b
-step "spc_b: Vt mix" make check-vt $B
-step "spc_b: floorplan and scan targets, routed" make check-floorplan-final $B
-step "spc_b: timing models against the routed block" make check-views-b
-
+cat build/signoff/summary_spc.txt build/signoff/summary_spc_compact.txt >> "$summary"
+for config in spc spc_compact; do
+    [ -s "build/signoff/summary_$config.txt" ] || echo "FAILED: $config lane wrote no result" >> "$summary"
+done
 cat "$summary"
-[ "$failed" -eq 0 ]
+! grep -q "^FAILED" "$summary"

@@ -1,12 +1,16 @@
 # HAND-OFF VIEWS
-# One revision a run: VIEW_DESIGN=spc reads build/spc/6_final.odb and
+# One level a run: VIEW_DESIGN=spc reads build/spc/6_final.odb and
 # VIEW_DESIGN=spc_b reads build/spc_b/6_final.odb, which exists once the ECO
 # has run. The SS session of func extracts the SPEF that TT and FF read, and
 # the shift session reads it too.
-VIEW_DESIGN ?= spc
+VIEW_DESIGN ?= $(CONFIG)
 VIEW_BASE ?= build/$(VIEW_DESIGN)
 VIEW_DIR ?= $(VIEW_BASE)/views
+ifeq ($(CONFIG),spc)
 VIEW_THREADS ?= 8
+else
+VIEW_THREADS ?= 7
+endif
 VIEW_LOGS := $(VIEW_DIR)/logs
 VIEW := $(VIEW_DIR)/$(VIEW_DESIGN)
 VIEW_ENV := VIEW_DESIGN=$(VIEW_DESIGN) VIEW_BASE=$(VIEW_BASE) VIEW_OUT=$(VIEW_DIR) VIEW_THREADS=$(VIEW_THREADS)
@@ -34,16 +38,17 @@ $(VIEW)_pin_order.csv: $(VIEW_BASE)/6_final.odb scripts/pin_order.tcl
 views: $(VIEW)_SS.lib $(VIEW)_TT.lib $(VIEW)_FF.lib $(VIEW)_shift.sdc $(VIEW).gds $(VIEW)_pin_order.csv
 
 views-b:
-	$(MAKE) views VIEW_DESIGN=spc_b
+	$(MAKE) views VIEW_DESIGN=$(CONFIG)_b
 
 views-all:
-	$(MAKE) views VIEW_DESIGN=spc
-	$(MAKE) views VIEW_DESIGN=spc_b
+	$(MAKE) views VIEW_DESIGN=$(CONFIG)
+	$(MAKE) views VIEW_DESIGN=$(CONFIG)_b
 	$(MAKE) check-pin-order
 
 # The B revision keeps the base's pins, so its pin order must read the same.
 check-pin-order:
-	diff build/spc/views/spc_pin_order.csv build/spc_b/views/spc_b_pin_order.csv && echo "pin order: spc_b equals spc"
+	diff build/$(CONFIG)/views/$(CONFIG)_pin_order.csv build/$(CONFIG)_b/views/$(CONFIG)_b_pin_order.csv \
+	  && echo "pin order: $(CONFIG)_b equals $(CONFIG)"
 
 # TIMING MODELS AGAINST THE FLAT BLOCK
 # Each corner's model in a one-instance wrapper against the routed netlist
@@ -71,7 +76,7 @@ check-views: $(foreach corner,SS TT FF,$(VIEW)_$(corner).lib $(VIEW_CHECK)/flat_
 	done; exit $$status
 
 check-views-b:
-	$(MAKE) check-views VIEW_DESIGN=spc_b
+	$(MAKE) check-views VIEW_DESIGN=$(CONFIG)_b
 
 # The setup values of one input shifted by 30 ps must fail.
 check-views-selftest: $(VIEW)_SS.lib $(VIEW_CHECK)/flat_SS.txt

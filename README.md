@@ -6,6 +6,8 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 
 **Release 1.0**, at commit 020764c. In a fresh clone of that commit with an empty build folder, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` built the base from RTL and the B ECO to GDS, wrote the views of both, and ended **SIGNOFF PASS** for `spc` and for `spc_b`, with all 17 own checks passing (1 hour 54 minutes). `signoff run --release` then passed on each (runs/release_1_0.rst). The recorded figures (runs/signoff.csv) came out identical to those of the earlier runs of the same build inputs. Later commits change only this README and the release record. Every figure below comes from those runs unless the row says otherwise.
 
+**Compact derivative, in progress.** `spc_compact` and `spc_compact_b` lay the same netlist out again in a 179.928 x 105.84 um outline (19,043.6 um2, 82.3% of the release), with their settings in flow/spc_compact.tcl (`make CONFIG=spc_compact ...`). The outline was fixed at its first global route, which had no overflow and timed within a few ps of the release's (runs/compact_floorplan.rst). Its clock tree is in runs/compact_clock.rst. It is not signed off yet.
+
 ## Targets and results
 
 | target | limit | spc | spc_b | source |
