@@ -143,7 +143,9 @@ signoff:
 
 .PHONY: layout-spc layout-spc_compact
 layout-spc layout-spc_compact: layout-%:
-	$(MAKE) CONFIG=$* gds eco-synth eco views-all
+	$(MAKE) CONFIG=$* gds
+	$(MAKE) CONFIG=$* eco-synth eco
+	$(MAKE) CONFIG=$* views-all
 
 # CHECKS
 # The CI flow: synthesis through global placement, then each mode's

@@ -14,3 +14,7 @@ fresh_8a4cea6,2026-12-23,"8a4cea6, fresh clone",5_global_route (stopped by the s
 release_base,2026-12-23,"5bbb12d flow in a fresh clone (RTL b3efbe4)",6_final and full sign-off (SIGNOFF PASS; 859 hold buffers; SRAM lead 74.6 to 90.4 ps at SS),+19.4 (sign-off func; +38.9 shift; +0.8 func and +4.1 shift at global route),0,+8.4 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5775 cells + 6001 SRAM
 release_eco_b,2026-12-23,"2640b57 ECO on the release base",6_final of spc_b and full sign-off (SIGNOFF PASS; 17 cells added),+19.2 (sign-off func; +39.0 shift; grant +33.3 on estimates),0,+8.3 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5780 cells + 6001 SRAM
 release_1_0,2026-12-23,"020764c, fresh clone, one uninterrupted make signoff",6_final and full sign-off of spc and spc_b (SIGNOFF PASS each; 17 of 17 own checks; signoff run --release PASS each; figures identical to release_base and release_eco_b),+19.4 spc / +19.2 spc_b (sign-off func; +38.9 / +39.0 shift),0,+8.4 / +8.3 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5775 / 5780 cells + 6001 SRAM
+release_rebuild_compact_budget,2026-12-23,"4b7bab7 flow, working build; route with the configuration switch of 9bef441",6_final (stage check; measured for the compact budget),+17.3 (stage check func; +0.8 func and +4.1 shift at global route),0,+8.4 (stage check at FF),0,not counted,5898 cells + 6001 SRAM
+compact_first,2026-12-23,"9bef441 flow before commit, working build",5_global_route (outline fixed; stopped in detailed route to try leaf padding),+1.9 (stage check func; +17.2 shift),0,+10.2 (stage check at FF),0 (M6 22.9%),not routed,5911 cells + 6001 SRAM
+compact_leaf_pad,2026-12-23,"working build, leaf padding at a 20 ps window",4_cts (stopped in repair; 568 leaf buffers took skew 29.7 to 28.2 ps on estimates),not measured,not measured,not measured,not routed,not routed,not measured
+walker_trace_41067bd,2026-12-23,"41067bd flow in a worktree, fresh build",6_final and signoff --only slack (walker path +34.9 ps; 5bbb12d rebuild +19.4 ps),+34.9 (signoff slack func SS),0,not measured,not measured,not counted,6078 cells + 6001 SRAM
