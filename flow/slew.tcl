@@ -31,6 +31,40 @@ foreach line [split $report "\n"] {
   }
 }
 
+# SETUP ON EXTRACTED WIRES
+# A derivative whose routed paths come out short at SS sets setup_vt_margin.
+# The logic cells on each path that ends within the margin take their SLVT
+# twin, in rounds. The SDC is read again first, so that the port budgets
+# count from the register that the stage check uses once the wires are in.
+set setup_swaps {}
+if {[info exists setup_vt_margin]} {
+  read_sdc constraints/spc_func.sdc
+  set db [ord::get_db]
+  for {set round 0} {$round < 4} {incr round} {
+    puts [format "setup: round %d, worst %.1f ps at SS" $round [worst_slack -max -corner SS]]
+    set swapped_now 0
+    foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_vt_margin] {
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|fakeram)} $master] || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+          continue
+        }
+        $inst swapMaster [$db findMaster $twin]
+        dict set setup_swaps [$inst getName] $twin
+        incr swapped_now
+      }
+    }
+    if {!$swapped_now} {
+      break
+    }
+  }
+  puts [format "setup: %d cells swapped to SLVT, worst %.1f ps at SS" [dict size $setup_swaps] [worst_slack -max -corner SS]]
+}
+
 # The swaps go into a fresh copy of the routed database, because extraction
 # drops the router's patches from the one in this session.
 set routed [odb::dbDatabase_create]
@@ -48,6 +82,9 @@ foreach name [dict keys $drivers] {
   incr swapped
 }
 puts "slew: $swapped drivers swapped to SLVT"
+dict for {name twin} $setup_swaps {
+  [$routed_block findInst $name] swapMaster [$routed findMaster $twin]
+}
 
 odb::write_db $routed $build_dir/6_final.odb.tmp
 file rename -force $build_dir/6_final.odb.tmp $build_dir/6_final.odb

@@ -20,3 +20,8 @@ set sram_lead 80
 
 # RUNS
 set threads 7
+
+# ROUTED SETUP
+# The walker inputs' path into the write queue's parity came out 3.3 ps short
+# at SS on the first routed layout, 5.2 ps under its global-route estimate.
+set setup_vt_margin 10

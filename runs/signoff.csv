@@ -31,3 +31,19 @@ spc_b,setup_slack_ns,0.019189
 spc_b,synth_cells,42663
 spc_b,timed_endpoints,24990
 spc_b,wire_length_um,350244
+spc_compact,bench_lookup_latency_cycles,5
+spc_compact,bench_lookups_per_cycle,3
+spc_compact,bench_walker_writes_per_cycle,1
+spc_compact,cell_area_um2,5799.52
+spc_compact,core_area_um2,17827.7
+spc_compact,die_area_um2,19043.6
+spc_compact,excepted_endpoints,3502
+spc_compact,exceptions,10
+spc_compact,hold_slack_ns,0.007004
+spc_compact,max_delays_ns,1.111
+spc_compact,period_ns,1.111
+spc_compact,power_mw,60.48
+spc_compact,setup_slack_ns,0.012978
+spc_compact,synth_cells,42582
+spc_compact,timed_endpoints,24984
+spc_compact,wire_length_um,364140
