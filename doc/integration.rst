@@ -201,3 +201,13 @@ The B revision (``spc_b``) is an ECO on the routed base database. Its write gran
      - PASS
 
 The clock latency at the ports is the base's to within 0.2 ps, since the clock tree is the same. The write grant's own timing changes inside the block, and the worst slacks of both revisions stay within 0.2 ps of each other (runs/eco_b.rst).
+
+Compact outline
+---------------
+
+``spc_compact`` and ``spc_compact_b`` are the same netlist and B change in a 179.928 x 105.84 um outline, for a slot with less room. Everything above holds for them except the items below, and their views come from build/spc_compact/views and build/spc_compact_b/views (``make CONFIG=spc_compact views-all``).
+
+* The LEF's size and the pin positions differ. The pins keep their edges and groups, with 75 on the west edge, 54 on the north, 194 on the east and 145 on the south, but their order and places along each edge are those of ``spc_compact_pin_order.csv``. The release's pin order does not apply.
+* The M9 straps keep their 7.2 um pitch, but fewer bumps land on the smaller block. Under the same bump grid it is fed at 54 VDD and 90 VSS points (signoff/spc_compact.toml), and its static drop was 0.93% on VDD and 0.96% on VSS.
+* The clock latency is higher. The register mean at SS is 298.9 ps against 285.9 ps, because two buffers ahead of the tree's roots keep the west SRAMs' lead (runs/compact_clock.rst), while the skew over the registers falls from 65.8 to 29.9 ps. The chip's tree must be balanced to the compact model's own reference register.
+* The timing models were checked against the flat compact block as for the release (``make CONFIG=spc_compact check-views``). All 926 slacks of the 468 ports were within the 8 ps tolerance at each corner, the worst setup difference +6.2 ps at SS (``scan_out[11]``) and the worst hold difference +15.2 ps at ``walker_req_ready``, inside its allowed spread. The check's self-test rejected the damaged model.

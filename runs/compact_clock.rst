@@ -55,3 +55,24 @@ hold buffers, clock stage              828                   not counted        
 =====================================  ====================  =======================  =======================
 
 The release's column is its rebuild with the same inputs as release 1.0, whose routed figures with sign-off's parasitics were 65.8 ps of skew, 285.9 ps of mean insertion and a lead of 74.6 to 90.4 ps. The middle column is a clock stage that was superseded before its buffers were counted.
+
+On the routed layout, with the parasitics that the sign-off run of ``spc_compact`` extracted (``make CONFIG=spc_compact clock-report``)::
+
+    SS clk registers 5607: insertion 288.4 to 318.4 ps, mean 298.9 ps, skew 29.9 ps, clock pin slew up to 34.9 ps
+    SS clk SRAM clock pins 16: 212.4 to 230.6 ps, 68.2 to 86.4 ps ahead of the register mean, slew up to 62.8 ps
+    TT clk registers 5607: insertion 210.9 to 237.0 ps, mean 218.9 ps, skew 26.1 ps, clock pin slew up to 29.4 ps
+    TT clk SRAM clock pins 16: 154.3 to 172.3 ps, 46.5 to 64.6 ps ahead of the register mean, slew up to 45.3 ps
+    FF clk registers 5607: insertion 166.6 to 191.6 ps, mean 174.6 ps, skew 25.1 ps, clock pin slew up to 27.5 ps
+
+=====================================  ====================  =======================
+routed, sign-off parasitics, SS        ``spc``               ``spc_compact``
+=====================================  ====================  =======================
+register skew                          65.8 ps               29.9 ps
+register mean insertion                285.9 ps              298.9 ps
+SRAM lead                              74.6 to 90.4 ps       68.2 to 86.4 ps
+hold buffers, routed                   859                   769
+=====================================  ====================  =======================
+
+The skew meets the 50 ps target with 20 ps to spare, and the lead stays inside its window at SS. Most of the gain over the release comes from the smaller core, which the plan had estimated at 48 ps for the free registers alone. The tool's tree in this core also balanced the gated registers, so neither of the release's two causes needed a fix here.
+
+Not checked: the middle column of the first table was not carried to a routed layout, so the release's tree steps were judged on the compact outline at the clock stage only.

@@ -73,4 +73,29 @@ hold buffers, clock stage        828         718
 
 The outline routes and times as the release does, so it was fixed at this run. Its clock tree already carried the balance and root buffers of runs/compact_clock.rst, which change the tree only, and the floorplan was not touched after it.
 
-Not checked here: the drop on the smaller grid, which only the sign-off run measures.
+Routed compact layout
+---------------------
+
+The same script on the routed compact layout (the run of runs/release_1_1.rst):
+
+====================  ========  ===============  =============
+region                room um2  cells, routed    hold buffers
+====================  ========  ===============  =============
+east of the array     7,042     4,015 (57.0%)    409
+central channel       1,861     934 (50.2%)      328
+bank arbitration      332       109 (32.7%)      0 (45 spares)
+pin channel 1         729       71 (9.8%)        3
+pin channel 2         729       257 (35.3%)      1
+pin channel 3         729       295 (40.4%)      8
+pin channel 4         729       228 (31.3%)      20
+====================  ========  ===============  =============
+
+::
+
+    cut_um   part         M2     M4     M6    all
+    55.279   channel     166    245    132    543
+    55.279   rows         55     35    425    515
+    81.847   channel     103    133     53    289
+    81.847   rows         36     20    296    352
+
+The busiest cut moved west, to the joint between the second and third pin channels, where 1,025 nets cross. The channel carries 543 wires there (245 of its 365 M4 tracks) and M6 over the rows another 425 of its 1,136, as planned. Detailed routing ended with no violations and the sign-off run's DRC, LVS and routing checks passed. The drop on the smaller grid was 0.93% on VDD and 0.96% on VSS, against 0.98% and 0.86% in the release.
