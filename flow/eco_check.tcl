@@ -20,4 +20,50 @@ set_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# SETUP ON EXTRACTED WIRES
+# As in flow/slew.tcl, where setup_vt_margin is set, but only the cells that
+# the ECO may change (the arbiter's, the spares and its own) take their SLVT
+# twin, in a fresh copy of the routed database.
+if {[info exists setup_vt_margin]} {
+  read_spef $build_dir/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/spc_func.sdc
+  set db [ord::get_db]
+  set swaps {}
+  for {set round 0} {$round < 4} {incr round} {
+    puts [format "setup: round %d, worst %.1f ps at SS" $round [worst_slack -max -corner SS]]
+    set swapped_now 0
+    foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_vt_margin] {
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(u_bank_arbiter/|eco_b_|spare_)} $name] || [regexp {^(SDF|DFF|ICG)} $master]
+            || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+          continue
+        }
+        $inst swapMaster [$db findMaster $twin]
+        dict set swaps $name $twin
+        incr swapped_now
+      }
+    }
+    if {!$swapped_now} {
+      break
+    }
+  }
+  puts [format "setup: %d cells of the region swapped to SLVT, worst %.1f ps at SS" [dict size $swaps] [worst_slack -max -corner SS]]
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $build_dir/6_final.odb
+  set routed_block [[$routed getChip] getBlock]
+  dict for {name twin} $swaps {
+    [$routed_block findInst $name] swapMaster [$routed findMaster $twin]
+  }
+  odb::write_db $routed $build_dir/6_final.odb.tmp
+  file rename -force $build_dir/6_final.odb.tmp $build_dir/6_final.odb
+  odb::write_def $routed_block $build_dir/6_final.def
+}
 check_modes 6_final $build_dir
