@@ -130,8 +130,8 @@ The compact outline was reviewed by reading, against its budgets, before its fir
    * - C3
      - A smaller core alone was expected to leave about 62 ps of register skew against the 50 ps target.
      - medium
-     - flow/clock_balance.tcl measures the gated and free registers after the tree, puts buffers ahead of the group gates while the gated mean trails the free mean by more than 6 ps, and pads early leaves to within 20 ps of the latest. Root buffers keep the SRAM lead.
-     - runs/compact_clock.rst: ``make clock-report`` at SS, TT and FF on the compact routed layout with sign-off's parasitics.
+     - flow/clock_balance.tcl measures the gated and free registers after the tree and puts buffers ahead of the group gates while the gated mean trails the free mean by more than 6 ps. On the compact tree it found 3 ps and inserted none. Padding early leaves was tried and dropped, since it did not converge. Two buffers ahead of the tree's roots keep the SRAM lead.
+     - runs/compact_clock.rst: ``make clock-report`` at SS, TT and FF on the compact routed layout with sign-off's parasitics, 29.9 ps of skew at SS.
    * - C4
      - The pin channels keep their area, so the east region and the central channel lose 24 and 32% of theirs, and the average density hides it.
      - medium

@@ -239,3 +239,10 @@ Channel tracks
 ~~~~~~~~~~~~~~
 
 Every bank's read data and every port's address and write data cross the array from west to east. The macros block M1 to M4 only, so a net crosses a north-south cut on M2 or M4 in the central channel, or on M6 anywhere. In the release's routed layout the cut between the third and fourth pin channels carried 548 wires in the channel (215 on M2, 300 on M4, 33 on M6) and 282 on M6 over the macro rows, for 791 nets whose pins lie on both sides. The compact channel has 365 M4 tracks and 240 free M6 tracks against 590 and 387 in the release, so the east-west buses must use M6 over the macro rows, where each cut has 1,136 free tracks after the straps (1,312 less 176). The M6 straps keep the release's 5.4 um pitch, since the rows' M6 is already more than the buses need.
+
+Clock tree and routed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact tree is built as the release's, and ``flow/clock_balance.tcl`` then measures the registers behind the group gates against the free ones. Two BUFx12 go ahead of the tree's roots, so the registers arrive about 24 ps later while the root nets stay available to the bank clock buffers, and the lead is aimed at 80 ps, the middle of its window. Without them the west pin channels' SRAMs led by only 53 ps. On the routed layout the register skew is 29.9 ps at SS and the SRAM lead 68.2 to 86.4 ps (runs/compact_clock.rst).
+
+Extraction costs the compact layout more than the release on two long paths, the walker inputs into the write queue's parity and, in the B revision, the grant into the read-mux selects. Where ``setup_vt_margin`` is set (10 ps for the compact outline), the routed stage and the ECO's check give the cells on every path that ends within it at SS their SLVT twin, which keeps the footprint and the wires. The ECO's step touches only the cells that it may change.
