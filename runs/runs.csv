@@ -18,3 +18,6 @@ release_rebuild_compact_budget,2026-12-23,"4b7bab7 flow, working build; route wi
 compact_first,2026-12-23,"9bef441 flow before commit, working build",5_global_route (outline fixed; stopped in detailed route to try leaf padding),+1.9 (stage check func; +17.2 shift),0,+10.2 (stage check at FF),0 (M6 22.9%),not routed,5911 cells + 6001 SRAM
 compact_leaf_pad,2026-12-23,"working build, leaf padding at a 20 ps window",4_cts (stopped in repair; 568 leaf buffers took skew 29.7 to 28.2 ps on estimates),not measured,not measured,not measured,not routed,not routed,not measured
 walker_trace_41067bd,2026-12-23,"41067bd flow in a worktree, fresh build",6_final and signoff --only slack (walker path +34.9 ps; 5bbb12d rebuild +19.4 ps),+34.9 (signoff slack func SS),0,not measured,not measured,not counted,6078 cells + 6001 SRAM
+release_1_1_attempt,2026-12-23,"9bef441, fresh clone, make signoff SIGNOFF_FLAGS=--record","stopped: spc and spc_b to views; spc_compact 6_final stopped by the stage check (func -3.3 ps at SS); ECO queued twice under -j2",+17.3 spc / -3.3 spc_compact (stage check func at SS),0,+8.4 / +7.2 (stage check at FF),0,0 router markers each,5898 / 5911 cells + 6001 SRAM
+release_levels_1_1,2026-12-24,"9bef441 fresh clone, ECO check, views and sign-off finished by hand",full sign-off of spc and spc_b without --record (SIGNOFF PASS each; record 18 of 18 each; 16 of 16 own checks),+19.4 spc / +19.2 spc_b (sign-off func; +38.9 / +39.0 shift),0,+8.4 / +8.3 (sign-off at FF),0,"signoff drc, lvs and routing pass",5775 / 5780 cells + 6001 SRAM
+compact_base,2026-12-24,"2e6c98d flow, working build (slew.tcl run by hand on the clone's routed database)",6_final and full sign-off of spc_compact with --record (SIGNOFF PASS; 12 cells to SLVT; skew 29.9 ps and SRAM lead 68.2 to 86.4 ps at SS),+13.0 (sign-off func; +46.3 shift),0,+7.0 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5800 cells + 6001 SRAM

@@ -47,3 +47,19 @@ spc_compact,setup_slack_ns,0.012978
 spc_compact,synth_cells,42582
 spc_compact,timed_endpoints,24984
 spc_compact,wire_length_um,364140
+spc_compact_b,bench_lookup_latency_cycles,5
+spc_compact_b,bench_lookups_per_cycle,3
+spc_compact_b,bench_walker_writes_per_cycle,1
+spc_compact_b,cell_area_um2,5804.11
+spc_compact_b,core_area_um2,17827.7
+spc_compact_b,die_area_um2,19043.6
+spc_compact_b,excepted_endpoints,3508
+spc_compact_b,exceptions,10
+spc_compact_b,hold_slack_ns,0.006393
+spc_compact_b,max_delays_ns,1.111
+spc_compact_b,period_ns,1.111
+spc_compact_b,power_mw,60.4923
+spc_compact_b,setup_slack_ns,0.012524
+spc_compact_b,synth_cells,42663
+spc_compact_b,timed_endpoints,24990
+spc_compact_b,wire_length_um,364397
