@@ -54,3 +54,19 @@ The grant had +9.7 ps on estimates, but its stage check on the extracted wires s
     modes: stage=6_final mode=shift setup_SS_ps=47.4 hold_SS_ps=26.2 setup_FF_ps=526.9 hold_FF_ps=7.2
 
 The step swaps every region cell on every path within 10 ps, which took 136 cells where fewer would have met zero. It was not tuned.
+
+Results
+-------
+
+=====================  ==============  ============  ===========  =================  ======================
+level                  sign-off        setup at SS   hold at FF   record             own checks
+=====================  ==============  ============  ===========  =================  ======================
+``spc``                PASS, 29        +19.4 ps      +8.4 ps      18 of 18 checked   passed
+``spc_b``              PASS, 30        +19.2 ps      +8.3 ps      18 of 18 checked   passed (16 for both)
+``spc_compact``        PASS, 28        +13.0 ps      +7.0 ps      recorded           9 of 9 passed
+``spc_compact_b``      PASS, 29        +12.5 ps      +6.4 ps      recorded           4 of 4 passed
+=====================  ==============  ============  ===========  =================  ======================
+
+The compact B's frozen check found 0 changes to ports, pins, pin order, outline, clock tree and placement outside the region, and its goal of ``cells_added`` read 17. ``make clock-report`` on the compact base gave 29.9 ps of register skew at SS and an SRAM lead of 68.2 to 86.4 ps. A clean-clone ``make ci`` of 2e6c98d passed (14 passed, 0 failed).
+
+Not run: ``signoff run --release`` on any level, a clean-clone ``make signoff`` of the fixed Makefile, and ``make model`` for this release.
