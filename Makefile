@@ -133,7 +133,12 @@ gds: $(BUILD)/6_final.gds
 # its B revision and views, then every level is signed off and checked.
 # Outside CI: it takes hours.
 # A layout that fails still leaves the other's levels to be signed off, and
-# the failure is counted at the end.
+# the failure is counted at the end. A release is
+#   make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1
+# (scripts/signoff.sh says how the flags reach each level).
+# Memory: a detailed route peaked at 20.0 GB (spc) and 18.1 GB (spc_compact),
+# an ECO's at 18.2 GB. With -j2 at most two of these meet (38 GB), and the
+# sign-off lanes start only once both layouts are done.
 signoff:
 	$(MAKE) CONFIG=spc synth eco-synth
 	mkdir -p build/signoff

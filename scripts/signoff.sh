@@ -12,7 +12,10 @@ summary=build/signoff/summary.txt
 # B revision, then its own checks. SIGNOFF_FLAGS go to the compact levels.
 # The release's levels run without them, so their figures are checked
 # against the recorded ones and the two lanes never write runs/signoff.csv
-# together.
+# together. With SIGNOFF_RELEASE=1 the release's levels run with --release,
+# one run serving both the record check and the release bars; signoff does
+# not take --release with --record, so the compact levels get release runs
+# of their own once both lanes are done, against the figures just recorded.
 lane() {
     local config=$1 cpus=$2 flags=$3
     local lane_summary=build/signoff/summary_$config.txt
@@ -61,19 +64,47 @@ lane() {
     step "${config}_b: timing models against the routed block" make CONFIG=$config check-views-b
 }
 
-lane spc 7-14 "" > build/signoff/lane_spc.log 2>&1 &
+release_flag=""
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && release_flag=--release
+lane spc 7-14 "$release_flag" > build/signoff/lane_spc.log 2>&1 &
 release_lane=$!
 lane spc_compact 0-6 "${SIGNOFF_FLAGS:-}" > build/signoff/lane_spc_compact.log 2>&1 &
 compact_lane=$!
 wait "$release_lane" "$compact_lane"
 
 cat build/signoff/lane_spc.log build/signoff/lane_spc_compact.log
+
+release_run() {
+    local level=$1 cpus=$2
+    taskset -c "$cpus" signoff run "signoff/$level.toml" -j 7 --release --out "build/signoff/${level}_release" \
+        > "build/signoff/${level}_release.log" 2>&1
+    if tail -n 1 "build/signoff/${level}_release.log" | grep -q "^SIGNOFF PASS"; then
+        echo "passed: $level: signoff run --release" >> "build/signoff/summary_release_$level.txt"
+    else
+        echo "FAILED: $level: signoff run --release" >> "build/signoff/summary_release_$level.txt"
+    fi
+}
+release_levels=""
+if [ -n "$release_flag" ]; then
+    release_levels="spc_compact spc_compact_b"
+    rm -f build/signoff/summary_release_*.txt
+    release_run spc_compact 7-14 &
+    first=$!
+    release_run spc_compact_b 0-6 &
+    second=$!
+    wait "$first" "$second"
+    cat build/signoff/spc_compact_release.log build/signoff/spc_compact_b_release.log
+fi
 if [ -f build/signoff/layouts_failed ]; then
     echo "FAILED: layouts (see the make output above)" >> "$summary"
 fi
 cat build/signoff/summary_spc.txt build/signoff/summary_spc_compact.txt >> "$summary"
 for config in spc spc_compact; do
     [ -s "build/signoff/summary_$config.txt" ] || echo "FAILED: $config lane wrote no result" >> "$summary"
+done
+for level in $release_levels; do
+    cat "build/signoff/summary_release_$level.txt" >> "$summary" 2>/dev/null \
+        || echo "FAILED: $level: release run wrote no result" >> "$summary"
 done
 cat "$summary"
 ! grep -q "^FAILED" "$summary"
