@@ -21,3 +21,4 @@ walker_trace_41067bd,2026-12-23,"41067bd flow in a worktree, fresh build",6_fina
 release_1_1_attempt,2026-12-23,"9bef441, fresh clone, make signoff SIGNOFF_FLAGS=--record","stopped: spc and spc_b to views; spc_compact 6_final stopped by the stage check (func -3.3 ps at SS); ECO queued twice under -j2",+17.3 spc / -3.3 spc_compact (stage check func at SS),0,+8.4 / +7.2 (stage check at FF),0,0 router markers each,5898 / 5911 cells + 6001 SRAM
 release_levels_1_1,2026-12-24,"9bef441 fresh clone, ECO check, views and sign-off finished by hand",full sign-off of spc and spc_b without --record (SIGNOFF PASS each; record 18 of 18 each; 16 of 16 own checks),+19.4 spc / +19.2 spc_b (sign-off func; +38.9 / +39.0 shift),0,+8.4 / +8.3 (sign-off at FF),0,"signoff drc, lvs and routing pass",5775 / 5780 cells + 6001 SRAM
 compact_base,2026-12-24,"2e6c98d flow, working build (slew.tcl run by hand on the clone's routed database)",6_final and full sign-off of spc_compact with --record (SIGNOFF PASS; 12 cells to SLVT; skew 29.9 ps and SRAM lead 68.2 to 86.4 ps at SS),+13.0 (sign-off func; +46.3 shift),0,+7.0 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5800 cells + 6001 SRAM
+release_1_1,2026-12-24,"49795a9, fresh clone, one uninterrupted make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1 (2 h 47 min)","6_final, B ECO and views of both outlines; full sign-off of the four levels (SIGNOFF PASS each: spc and spc_b with --release, record 18 of 18 each; spc_compact and spc_compact_b with --record, then --release PASS each); 29 of 29 own checks; figures identical to the hand-finished runs",+19.4 spc / +19.2 spc_b / +13.0 spc_compact / +12.5 spc_compact_b (sign-off func at SS),0,+8.4 / +8.3 / +7.0 / +6.4 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass on each",5775 / 5780 / 5800 / 5804 cells + 6001 SRAM

@@ -10,7 +10,7 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 
 ![routed compact SPC](runs/spc_compact_final.png)
 
-**Release 1.1 is not made.** Its one clean-clone `make signoff` of 9bef441 stopped on the compact layout's routed setup (-3.3 ps) and on a fault of the Makefile under `-j2`, which queued the ECO twice (runs/release_1_1.rst). Every level was then signed off from the databases of that clone and of the working build, by the recipes of the Makefile run one at a time, as the table's last row says, and `signoff run --release` was not run on any level. The figures below come from those runs. The compact outline's flow is that of dd11259, whose two Vt steps were run by hand on the attempt's routed databases.
+**Release 1.1**, at commit 49795a9: the compact derivative signed off with the release's two levels. In a fresh clone of that commit with an empty build folder, one uninterrupted `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` built both outlines from RTL, each with its B ECO to GDS and the views of both revisions, and ended **SIGNOFF PASS** for all four levels with all 29 own checks passing (2 hours 47 minutes). The release's `spc` and `spc_b` ran with `--release`, which applied the release bars and checked their figures against release 1.0's record (18 of 18 each); the compact levels ran with `--record` and then passed `signoff run --release` against those figures. The figures below come from that run (runs/release_1_1.rst); they equal, to the last digit of sign-off's report, those of the earlier runs of the same build inputs, except the RTL simulator's run time.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 | hold at FF and TT, 8 ps uncertainty | slack >= 0, and 6 ps at FF inside the block | +8.4 ps at FF, +16.2 ps at TT | +8.3 ps at FF, +16.1 ps at TT | +7.0 ps at FF, +17.5 ps at TT | +6.4 ps at FF, +16.0 ps at TT | sign-off run |
 | lookup latency, lookups and walker writes per cycle | 5 cycles, 3.0, 1.0 | 5, 3.000, 1.000 | 5, 3.000, 1.000 | 5, 3.000, 1.000 | 5, 3.000, 1.000 | bench `+test=workload`, sign-off goals |
 | instances | about 48,000 | 47,456 standard cells without fill, plus 16 macros | 47,473, plus 16 macros | 47,234, plus 16 macros | 47,251, plus 16 macros | `scripts/check_vt.tcl` |
-| ECO size | at most 150 cells added, moves only in the bank-arbitration region | | 17 added, 15 spares used, 37 resized | | 17 added, 15 spares used, 35 resized, 136 region cells to SLVT, nothing changed outside the region | sign-off `frozen`, goal `cells_added` |
+| ECO size | at most 150 cells added, moves only in the bank-arbitration region | | 17 added, 15 spares used, 37 resized | | 17 added, 15 spares used, 35 resized, 136 region cells to SLVT (sign-off counts 152 cells resized: 32 resized, 120 by Vt only), nothing changed outside the region | sign-off `frozen`, goal `cells_added` |
 | outline | release: the 23,128.3 um2 die; compact: at most 19,659 um2 at 1.7 to 1 | 23,128.3 um2 (198.288 x 116.64 um) | the same | 19,043.6 um2 (179.928 x 105.84 um, aspect 1.7000) | the same | sign-off goal `die_area_um2`, `scripts/check_floorplan.tcl` |
 | utilization at the floorplan | 52% release, 64.6% compact (doc/specification.rst) | 52.85% | 52.85% | 64.58% (66.19% routed, without fill) | 64.58% | `scripts/check_floorplan.tcl` |
 | register skew of `clk` at SS | compact: at most 50 ps | 65.8 ps | the base's tree | 29.9 ps | the base's tree | `make clock-report` |
@@ -33,8 +33,8 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | sign-off run |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off run |
 | power, workload at TT | | 60.4 mW (42.7 mW in the macros) | 60.4 mW | 60.5 mW (42.7 mW in the macros) | 60.5 mW | sign-off run |
-| recorded figures | release: those of release 1.0 | record check 18 of 18 | record check 18 of 18 | recorded with `--record` | recorded with `--record` | sign-off `record` |
-| how it was signed off | one `make signoff` and `--release` | fresh clone of 9bef441, ECO check, views and sign-off finished by hand after the stop | the same | working build, routed database of that clone's run with the setup step of 2e6c98d run by hand, then `make` | working build, `make eco` on that layout, the ECO check's Vt step run by hand | runs/release_1_1.rst |
+| recorded figures | release: those of release 1.0 | record check 18 of 18 | record check 18 of 18 | recorded with `--record`, then record check 18 of 18 | recorded with `--record`, then record check 18 of 18 | sign-off `record` |
+| how it was signed off | one `make signoff` and `--release` | one `make signoff` of 49795a9 in a fresh clone, with `--release` | the same | the same `make signoff`, with `--record`, then `signoff run --release` | the same | runs/release_1_1.rst |
 
 Timing through the SRAMs uses the macro's typical view with 10% derates, so those paths are estimates, and so are the SRAM share of power and drop.
 
@@ -46,13 +46,14 @@ Closed:
 - Hold repair at its cause (runs/hold_repair.rst), and the walker path's 15 ps between flows 41067bd and 5bbb12d traced to an over-repair in the old flow against a port budget counted from a register 14 ps late (runs/walker_path.rst). The current flow needs no change for it.
 - The B revision as a scripted ECO on each routed base (`make eco`, runs/eco_b.rst), proved equivalent to the patched RTL's synthesis and to the patched RTL.
 - The compact outline: budget from the release's regions and channel tracks, outline on the 3.672m x 2.16m um grid at m = 49, first global route without overflow (runs/compact_floorplan.rst), register skew 29.9 ps at SS with the SRAM lead kept by two root buffers (runs/compact_clock.rst), and the routed setup repaired by Vt on the extracted wires (runs/release_1_1.rst).
-- All four levels pass the whole sign-off run, and the release's two pass their record check unchanged. The compact die is 19,043.6 um2 at 1.7000 to 1 with every pin group on its edge, its register skew 29.9 ps at SS, and its B ECO adds 17 cells inside the bank-arbitration region. The own checks pass on each: scan shift through all 17 chains, the four-state reset check (RTL, shared by both outlines), the Vt mix, the floorplan and scan targets with each outline's figures, the power feed points on each grid's M9 straps, the stage check's stop on a tightened bound, the timing models against the flat block, and each check's rejection of a bad input.
+- Release 1.1: one clean-clone `make signoff` of 49795a9 built and signed off all four levels, with `--release` on each (runs/release_1_1.rst), and `make model` passed at that commit. All four levels pass the whole sign-off run, and the release's two pass their record check unchanged. The compact die is 19,043.6 um2 at 1.7000 to 1 with every pin group on its edge, its register skew 29.9 ps at SS, and its B ECO adds 17 cells inside the bank-arbitration region. The own checks pass on each: scan shift through all 17 chains, the four-state reset check (RTL, shared by both outlines), the Vt mix, the floorplan and scan targets with each outline's figures, the power feed points on each grid's M9 straps, the stage check's stop on a tightened bound, the timing models against the flat block, and each check's rejection of a bad input.
 
 Open:
-- Release 1.1. No single clean-clone `make signoff` has built and signed off all four levels, and `signoff run --release` has not been run on them (runs/release_1_1.rst). The Makefile fault that stopped the attempt is fixed in 78a1116, and the compact's setup step in 2e6c98d, but neither was run from a clean clone.
-- The compact levels' Vt steps ran by hand on the routed databases of the attempt (runs/release_1_1.rst), not inside a run of `make`.
+- Nothing of release 1.1. The items below are weaknesses that it ships with.
 
 Known weaknesses:
+- The B ECO's Vt step on the compact base swaps every region cell on a path within 10 ps of zero, 136 cells where fewer would meet the target, and `spc_compact_b` keeps hold at FF of +6.4 ps, just over the 6 ps that the block leaves for a top's flat timing. The step was not tuned.
+- CI's time against its 20-minute aim: a clean-clone `CI=true HOME=<empty> .ci/run` of 49795a9 on the otherwise idle machine passed 14 of 14 in 973 s (16 min 13 s), package installation included. The one of 2e6c98d took 24 minutes beside sign-off runs, so CI beside heavy jobs can run past the aim.
 - One control mutant survives in each level, the write queue's queue-full term (mutant 90) in the base and a drawn control mutant of the same kind in the B revision. No input reaches the queue-full term, because the base revision writes the head at the first edge after acceptance and the B revision grants the head whenever six entries are queued, so the queue never holds seven (doc/specification.rst).
 - The compact's worst functional path, the walker vector input into the write queue's parity, keeps 13.0 ps at SS after 12 cells were swapped to SLVT on the routed layout. Its input buffer and wire from the north pins take about 110 ps of the path (runs/walker_path.rst), and no floorplan change was tried for it.
 - Leaf padding to balance the west and east registers did not converge (568 buffers for 1.5 ps) and was taken out. The compact's skew target is met by the smaller tree, not by a balancing step, and the step that delays the group gates found 3 ps of offset and inserted nothing (runs/compact_clock.rst).
@@ -89,7 +90,7 @@ Every flow target takes `CONFIG=spc` (the default, into build/spc/) or `CONFIG=s
 | `make eco-rtl` | the B revision's RTL: eco/spc_b.patch applied to a copy in build/spc_b/rtl |
 | `make eco-synth eco` | the B netlist from the patched RTL, and the B layout as an ECO on the routed base, into build/CONFIG_b/ |
 | `make views-all` | hand-off views of the base and its B revision, one corner a session, and the pin orders compared |
-| `make signoff` | both outlines rebuilt side by side, each with its B revision and views, then all four levels signed off and checked (hours, outside CI); `SIGNOFF_FLAGS=--record` records the compact levels' figures, and the release's are checked against theirs |
+| `make signoff` | both outlines rebuilt side by side, each with its B revision and views, then all four levels signed off and checked (hours, outside CI); `SIGNOFF_FLAGS=--record` records the compact levels' figures, and the release's are checked against theirs; `SIGNOFF_RELEASE=1` adds the release bars: `--release` on the release's levels, and a release run of each compact level after its recorded run |
 | `make check-views` | each timing model against the flat routed block (`check-views-b` for the B revision) |
 | `make clock-report` | insertion, skew and SRAM clock lead at SS, TT and FF, with sign-off's parasitics |
 | `make eco-timing` | the write grant's slack on the base and on the B layout, with sign-off's extracted wires |
