@@ -15,22 +15,23 @@ How the run went
 
 ``make signoff`` ran once, uninterrupted, from the empty folder, and ended with exit status 0 at 04:07:57, 2 hours 46 minutes 37 seconds after its start at 01:21:20. The release built on 8 threads pinned to cores 7 to 14 and the compact outline on 7 threads on cores 0 to 6; the sign-off lanes took the same cores, 7 jobs each. The times are those of the stage outputs:
 
-=====================================================  ==============  ==============
-part                                                   ``spc``         ``spc_compact``
-=====================================================  ==============  ==============
-synthesis (shared), B netlist from the patched RTL     01:22:08, 01:22:57
-placement                                              01:27:40        01:27:48
-clock tree, with both modes' stage check               01:37:07        01:38:26
-global route                                           01:39:16        01:40:35
-detailed route, fill, routed checks (and Vt step)      02:22:15        02:27:51
-GDS                                                    02:23:01        02:28:39
-B ECO on the routed base, its check, GDS               02:47:58        02:57:12
-hand-off views of both revisions                       02:53:26        03:01:44
-lane: sign-off run of the base                         03:21:17        03:19:33
-lane: sign-off run of the B revision                   03:41:17        03:39:03
-lane: own checks                                       03:49:52        03:47:01
-release runs of the compact levels (side by side)      --              04:07:57 (both)
-=====================================================  ==============  ==============
+=================================================  ========  ===============
+part                                               ``spc``   ``spc_compact``
+=================================================  ========  ===============
+synthesis (shared)                                 01:22:08
+B netlist from the patched RTL (shared)            01:22:57
+placement                                          01:27:40  01:27:48
+clock tree, with both modes' stage check           01:37:07  01:38:26
+global route                                       01:39:16  01:40:35
+detailed route, fill, routed checks (and Vt step)  02:22:15  02:27:51
+GDS                                                02:23:01  02:28:39
+B ECO on the routed base, its check, GDS           02:47:58  02:57:12
+hand-off views of both revisions                   02:53:26  03:01:44
+lane: sign-off run of the base                     03:21:17  03:19:33
+lane: sign-off run of the B revision               03:41:17  03:39:03
+lane: own checks                                   03:49:52  03:47:01
+release runs of the compact levels (side by side)  --        04:07:57 (both)
+=================================================  ========  ===============
 
 Every stage from the clock tree on passed the stage check in both modes. Memory stayed under the machine's 48 GB: the two detailed routes ran together (36 GB in use at 02:02), and the lanes started only once both layouts were done (the Makefile gives the peaks: 20.0 and 18.1 GB for the routes, 18.2 GB for an ECO).
 

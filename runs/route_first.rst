@@ -22,13 +22,13 @@ The bank clock gates are taken off ``clk`` before ``clock_tree_synthesis`` and h
 
 The bank gates were sized up to ICGx5 and the channel buffers to BUFx12, and each channel now keeps the best tap measured over four passes. ``flow/clock_report.tcl`` reads every register and SRAM clock pin at one corner, since sign-off's own figures count registers only. On the routed database with sign-off's extracted parasitics (``runs/route_first_clock.txt`` has every corner, before and after routing):
 
-=====  ===============  ==========  ==========  =================  ================
-corner register mean    skew        pin slew    SRAM ahead of mean SRAM pin slew
-=====  ===============  ==========  ==========  =================  ================
-SS     286.7 ps         62.9 ps     25.7 ps     61.7 to 80.9 ps    53.3 ps
-TT     211.7 ps         46.9 ps     20.2 ps     49.1 to 58.2 ps    36.1 ps
-FF     169.7 ps         38.3 ps     18.0 ps     37.8 to 45.3 ps    27.1 ps
-=====  ===============  ==========  ==========  =================  ================
+======  ===============  ==========  ==========  ===================  ================
+corner  register mean    skew        pin slew    SRAM ahead of mean   SRAM pin slew
+======  ===============  ==========  ==========  ===================  ================
+SS      286.7 ps         62.9 ps     25.7 ps     61.7 to 80.9 ps      53.3 ps
+TT      211.7 ps         46.9 ps     20.2 ps     49.1 to 58.2 ps      36.1 ps
+FF      169.7 ps         38.3 ps     18.0 ps     37.8 to 45.3 ps      27.1 ps
+======  ===============  ==========  ==========  ===================  ================
 
 The ring clock tree has 154 sinks, 96.9 ps of insertion and 7.5 ps of skew at SS. Sign-off's clock check passed (16 of 16 items). The SRAM lead meets the planned 60 to 100 ps at SS only, where it matters for the read stage. It scales with the corner like every other delay.
 

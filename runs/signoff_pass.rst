@@ -21,13 +21,13 @@ Clock arrivals
 
 ``make clock-report`` on the routed database with sign-off's extracted parasitics:
 
-=====  ===============  ==========  ==========  ===================  ================
-corner register mean    skew        pin slew    SRAM ahead of mean   SRAM pin slew
-=====  ===============  ==========  ==========  ===================  ================
-SS     285.4 ps         68.9 ps     30.3 ps     74.2 to 90.5 ps      53.5 ps
-TT     210.8 ps         51.6 ps     23.6 ps     51.4 to 66.8 ps      36.2 ps
-FF     169.2 ps         41.8 ps     20.8 ps     38.4 to 53.3 ps      27.1 ps
-=====  ===============  ==========  ==========  ===================  ================
+======  ===============  ==========  ==========  ===================  ================
+corner  register mean    skew        pin slew    SRAM ahead of mean   SRAM pin slew
+======  ===============  ==========  ==========  ===================  ================
+SS      285.4 ps         68.9 ps     30.3 ps     74.2 to 90.5 ps      53.5 ps
+TT      210.8 ps         51.6 ps     23.6 ps     51.4 to 66.8 ps      36.2 ps
+FF      169.2 ps         41.8 ps     20.8 ps     38.4 to 53.3 ps      27.1 ps
+======  ===============  ==========  ==========  ===================  ================
 
 The ring clock tree has 155 sinks, 98.8 ps of mean insertion and 3.8 ps of skew at SS.
 
