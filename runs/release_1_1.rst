@@ -13,7 +13,7 @@ Commands, in a fresh clone of 49795a9 with build/ a link to a new, empty folder 
 How the run went
 ----------------
 
-``make signoff`` ran once, uninterrupted, from the empty folder, and ended with exit status 0 at 04:07:57, 2 hours 46 minutes 37 seconds after its start at 01:21:20. The release built on 8 threads pinned to cores 7 to 14 and the compact outline on 7 threads on cores 0 to 6; the sign-off lanes took the same cores, 7 jobs each. The times are those of the stage outputs:
+``make signoff`` ran once, uninterrupted, from the empty folder, and ended at 04:07:57 with no make error and no failure in its summary (build/signoff/summary.txt), 2 hours 46 minutes 37 seconds after its start at 01:21:20. The release built on 8 threads pinned to cores 7 to 14 and the compact outline on 7 threads on cores 0 to 6; the sign-off lanes took the same cores, 7 jobs each. The times are those of the stage outputs:
 
 =================================================  ========  ===============
 part                                               ``spc``   ``spc_compact``
@@ -99,7 +99,7 @@ Verdicts, from ``make signoff`` (the release's levels with ``--release``, the co
     SIGNOFF PASS spc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS spc_compact_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The two release runs each add the record check, which passed 18 of 18 items. Each release run's report (both of the release's levels and both compact release runs) reads ``release`` true and nothing in ``not_run``. The release's two levels passed their record check, 18 of 18 items each, against the figures recorded for release 1.0. The compact levels' ``--record`` wrote the same figures that runs/signoff.csv already held, so the file did not change.
+The compact levels' release runs each add the record check to their recorded runs' checks, and it passed 18 of 18 items in each. Each release run's report (both of the release's levels and both compact release runs) reads ``release`` true and nothing in ``not_run``. The release's two levels passed their record check, 18 of 18 items each, against the figures recorded for release 1.0. The compact levels' ``--record`` wrote the same figures that runs/signoff.csv already held, so the file did not change.
 
 =============================  ==============  ==============  ================  =================
 figure                         ``spc``         ``spc_b``       ``spc_compact``   ``spc_compact_b``
