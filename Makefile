@@ -2,7 +2,9 @@ SHELL := /bin/bash
 SHADOW_ENTRIES ?= 128
 
 # CONFIG names the layout: spc is the release, spc_compact the compact
-# derivative of the same netlist, with its settings in flow/spc_compact.tcl.
+# derivative of the same netlist, with its settings in flow/spc_compact.tcl,
+# and spc_fast the 1.0 GHz grade in the release's outline, synthesized on
+# its own, with its settings in flow/spc_fast.tcl.
 CONFIG ?= spc
 export SPC_CONFIG := $(CONFIG)
 BUILD := build/$(CONFIG)
@@ -38,9 +40,9 @@ define stamp
 endef
 
 # SYNTHESIS
-ifeq ($(CONFIG),spc)
+ifneq ($(filter spc spc_fast,$(CONFIG)),)
 $(BUILD)/1_synth.inputs: FORCE
-	$(call stamp,$(RTL) flow/synth.tcl flow/spc_setup.tcl,SHADOW_ENTRIES=$(SHADOW_ENTRIES))
+	$(call stamp,$(RTL) flow/synth.tcl flow/spc_setup.tcl $(wildcard flow/$(CONFIG).tcl),SHADOW_ENTRIES=$(SHADOW_ENTRIES))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
 	SYNTH_OUT=$@ SHADOW_ENTRIES=$(SHADOW_ENTRIES) yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
@@ -72,8 +74,17 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
 floorplan: $(BUILD)/2_floorplan.odb
 
 # GLOBAL PLACEMENT
-$(BUILD)/3_place_gp.inputs: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb flow/place_gp.tcl flow/spares.tcl $(SETUP) $(SDC))
+# The fast grade is a drop-in for the release and takes its pins from the
+# release's global placement (flow/spc_fast.tcl), which is made here only
+# when it is missing.
+ifeq ($(CONFIG),spc_fast)
+PIN_REFERENCE := build/spc/3_place_gp.odb
+build/spc/3_place_gp.odb:
+	$(MAKE) CONFIG=spc place_gp
+endif
+
+$(BUILD)/3_place_gp.inputs: $(BUILD)/2_floorplan.odb $(PIN_REFERENCE) FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(PIN_REFERENCE) flow/place_gp.tcl flow/spares.tcl $(SETUP) $(SDC))
 
 $(BUILD)/3_place_gp.odb: $(BUILD)/3_place_gp.inputs
 	$(OPENROAD) flow/place_gp.tcl > $(LOGS)/3_place_gp.log 2>&1 \
@@ -172,6 +183,20 @@ clock-report: $(BUILD)/6_final.odb
 	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$< CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef \
 	    $(OPENROAD) flow/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 || { tail -5 $(LOGS)/clock_$$corner.log; exit 1; }; \
 	  grep -E "^$$corner " $(LOGS)/clock_$$corner.log; \
+	done
+
+# SETUP PATHS BY CLASS
+# The endpoints that fail setup at SS, by class, on a stage's database as the
+# stage check times it, in both modes (4_cts, 5_global_route or 6_final).
+# The stage is read as it is and never rebuilt from here.
+CLASS_STAGE ?= 4_cts
+.PHONY: path-classes
+path-classes:
+	@test -f $(BUILD)/$(CLASS_STAGE).odb || { echo "no $(BUILD)/$(CLASS_STAGE).odb"; exit 1; }
+	@for mode in func shift; do \
+	  CLASS_DATABASE=$(BUILD)/$(CLASS_STAGE).odb CLASS_MODE=$$mode $(OPENROAD) flow/path_classes.tcl \
+	    > $(LOGS)/classes_$(CLASS_STAGE)_$$mode.log 2>&1 || { tail -5 $(LOGS)/classes_$(CLASS_STAGE)_$$mode.log; exit 1; }; \
+	  sed -n '/^classes:/,/^vt:/p' $(LOGS)/classes_$(CLASS_STAGE)_$$mode.log; \
 	done
 
 # POWER FEED POINTS

@@ -22,7 +22,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
 # synchronizers, and the data is held stable while the request is up. The
 # request and the data are bounded to one core period so that the data settles
 # before the request is seen across the crossing. Hold does not apply.
-set crossing_bound 1111
+# crossing_bound is set by the mode's SDC: one core period of the grade.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Handshake crossing from the core to the ring, hold not applicable.
@@ -37,8 +37,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # RESET INPUTS
 # rst_n and ring_rst_n are asynchronous. Each enters a 2-flop reset
 # synchronizer, and in test mode it bypasses the synchronizer. The wire and the
-# bypass are bounded to one core period.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# bypass are bounded by reset_bound, set by the mode's SDC: one core period
+# of the release (doc/specification.rst gives each grade's bound).
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,3 +1,13 @@
+# GRADE
+# The release's bounds. A speed grade's own SDC sets these first and then
+# sources this file (constraints/spc_fast_shift.sdc). Scan shift runs at
+# 10 ns in every grade.
+foreach {name value} {crossing_bound 1111 reset_bound 1111} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+
 # CLOCKS
 set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]

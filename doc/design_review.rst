@@ -142,3 +142,43 @@ The compact outline was reviewed by reading, against its budgets, before its fir
      - low
      - Outline 179.928 x 105.84 um, on the 3.672m x 2.16m um grid at m = 49.
      - The floorplan check's aspect and grid figures on the compact database and the sign-off goal ``die_area_um2``.
+
+Fast grade
+----------
+
+The 1.0 GHz grade was reviewed by reading, against the release's layout and records, before its first run. Each row names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A trial counted at placement misses the worst classes. The release's walker input path read +63.3 ps at placement and +19.4 ps at sign-off, so less its 56 ps cut it passes at placement and fails by about 37 ps at sign-off. With ideal clocks the register paths read about 29 ps too well (5% of 285.9 ps of insertion), and the SRAM address paths by the SRAM lead.
+     - high
+     - The failing endpoints are counted by class on the clock-tree database, with propagated clocks, in both modes, as the stage check times them (flow/path_classes.tcl).
+     - runs/fast_trial.rst: the class table at the clock tree in both modes, with the cell and wire delay of each class's worst path.
+   * - F2
+     - constraints/spc_common.sdc bounded the handshakes and the reset inputs by 1,111 ps in both modes. The shift path from ``rst_n`` through the test-mode bypass into bank 12's SRAM address had +38.9 ps against it and missed 1,000 ps by 93.6 ps, so one period for every bound fails shift.
+     - high
+     - Each bound is set by the grade's SDC with its reason (doc/specification.rst): the handshakes at 1,000 ps, the reset inputs at 1,000 ps in ``func`` and at the release's 1,111 ps in ``shift``. The stage check's self-test tightens the fast grade's shift reset bound.
+     - The stage check in ``shift`` on the fast clock-tree and routed databases, and ``make CONFIG=spc_fast check-modes-selftest``.
+   * - F3
+     - The B grant kept +21.8 ps after the release's ECO, about -89 ps at 1.0 ns. Moving the write queue under the north pins to shorten the walker inputs adds about 45 um, about 20 ps, to the grant.
+     - medium
+     - The slot registers and head select stay beside the bank-arbitration region, and the walker inputs are closed by buffering or by placing only the vector and parity registers.
+     - runs/fast_trial.rst: the walker parity and the B grant side by side in each run, and the B ECO's grant line at SS on the fast base.
+   * - F4
+     - The B rule awaits approval, so a grade built only from the B RTL has no fast part if the base rule is kept.
+     - medium
+     - ``spc_fast`` is the base implemented at 1.0 GHz and ``spc_fast_b`` the release's ECO script on its routed base, with a [frozen] table and at most 150 cells added in the region.
+     - Sign-off of both levels, the ECO's ``frozen`` and ``cells_added`` items, and each revision's testbench on each netlist.
+   * - F5
+     - The plan quoted 5,198 hold buffers from a layout before the chains were reordered. The release holds 859, and its worst hold is ``scan_ring_in`` into a synchronizer at +8.4 ps at FF. SLVT on a setup cone also shortens the short paths beside it.
+     - low
+     - The release's 859 buffers and functional hold are the baseline, and hold at FF is read against the 6 ps reserve after each Vt step.
+     - Hold at FF in both modes after each Vt step in the fast grade's run records, and sign-off's hold at FF.

@@ -246,3 +246,80 @@ Clock tree and routed timing
 The compact tree is built as the release's, and ``flow/clock_balance.tcl`` then measures the registers behind the group gates against the free ones. Two BUFx12 go ahead of the tree's roots, so the registers arrive about 24 ps later while the root nets stay available to the bank clock buffers, and the lead is aimed at 80 ps, the middle of its window. Without them the west pin channels' SRAMs led by only 53 ps. On the routed layout the register skew is 29.9 ps at SS and the SRAM lead 68.2 to 86.4 ps (runs/compact_clock.rst).
 
 Extraction costs the compact layout more than the release on two long paths, the walker inputs into the write queue's parity and, in the B revision, the grant into the read-mux selects. Where ``setup_vt_margin`` is set (10 ps for the compact outline), the routed stage and the ECO's check give the cells on every path that ends within it at SS their SLVT twin, which keeps the footprint and the wires. The ECO's step touches only the cells that it may change.
+
+Fast grade
+----------
+
+``spc_fast`` is the frozen RTL implemented at 1.000 ns for the chip's faster bin, and ``spc_fast_b`` is the B ECO on its routed base, by the release's script. The grade is a drop-in for ``spc`` and ``spc_b``: the same outline, pins, pin order, ports, SRAMs, modes, scan and five-cycle latency. Its settings are in flow/spc_fast.tcl (``make CONFIG=spc_fast``), and its constraints are constraints/spc_fast_func.sdc and spc_fast_shift.sdc, which set the grade's period, budgets and bounds and then read the release's SDC files.
+
+Synthesis maps for minimum delay and takes no period, so the fast grade's own synthesis gives the release's netlist. The period enters from placement on, through repair and the stage check.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``spc``
+     - ``spc_fast``
+   * - ``clk`` period at SS, 0.63 V, 100 C
+     - 1.111 ns
+     - 1.000 ns
+   * - setup and hold uncertainty, OCV
+     - 33 and 8 ps, 5% (10% on the SRAMs)
+     - the same
+   * - hold at FF
+     - at least 0, and 6 ps inside the block
+     - the same
+   * - west inputs (``lookup*``), external share
+     - 400 ps
+     - 361 ps
+   * - east ports (``commit_*``, ``drain_*``, ``result*``, ``replay_*``)
+     - 445 ps
+     - 401 ps
+   * - north ports (``walker_*``)
+     - 555 ps
+     - 500 ps
+   * - ring and scan ports
+     - 40% of their clock's period
+     - the same
+   * - ``ring_clk``, and both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - outline
+     - 198.288 x 116.64 um
+     - the same, with the release's pins
+   * - SRAM power in the drop and in power
+     - 1.8 mW
+     - 2.0 mW
+   * - SLVT share
+     - at most 28%
+     - at most 28%, at most 20% planned in the flow
+
+Each port budget keeps the release's share of the period, rounded up to the ps: 400, 445 and 555 of 1,111 ps give 360.04, 400.54 and 499.55 ps at 1,000 ps. The neighbours move to the faster clock with the block, so their share stays the same.
+
+The SRAM figure is an energy. 1.8 mW at one access a cycle at 900 MHz is 2.0 pJ an access, so 2.0 mW a macro at 1.0 GHz. The drop must still stay within 2% on each rail.
+
+Bounds in the SDC
+~~~~~~~~~~~~~~~~~
+
+The release bounds the ``clk`` and ``ring_clk`` handshakes and the reset inputs by one period of 1,111 ps in both modes. The fast grade sets each bound for what it protects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - ``func``
+     - ``shift``
+     - reason
+   * - ``crossing_bound``, handshake request and data between ``clk`` and ``ring_clk``
+     - 1,000 ps
+     - 1,000 ps
+     - The data must settle before the request is seen across the crossing, which takes at least one core period.
+   * - ``reset_bound``, ``rst_n`` and ``ring_rst_n``
+     - 1,000 ps
+     - 1,111 ps
+     - In ``func`` the inputs reach only the first stage of each reset synchronizer and are bounded like any other asynchronous input. In ``shift`` the test-mode bypass carries them to the registers and the SRAM address pins, and the shift capture needs them settled within the 10 ns period less the 40% that the tester takes. The release's 1,111 ps is kept there, since no bound may be easier than the release's.
+
+The stage check's self-test (``make CONFIG=spc_fast check-modes-selftest``) tightens the shift reset bound from 1,111 to 1,000 ps, which the bypass into the SRAMs misses, and the check must then stop the clock stage.

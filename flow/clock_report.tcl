@@ -8,7 +8,7 @@ set_thread_count $threads
 read_libraries [list $corner]
 read_db $::env(CLOCK_DATABASE)
 set ::clock_tree_built 1
-read_sdc constraints/spc_func.sdc
+read_sdc $sdc_func
 set_parasitics
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)

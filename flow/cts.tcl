@@ -197,7 +197,7 @@ order_chains_by_clock
 # test-mode reset bypass from rst_n, which shift mode bounds to one core
 # period like the functional reset path.
 set ::clock_tree_built 1
-read_sdc constraints/spc_func.sdc
+read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # The scan inputs' hold counts from the register mean arrival, which moved by

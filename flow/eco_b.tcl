@@ -30,7 +30,7 @@ set region_box [lindex [$region getBoundaries] 0]
 # nets have no extracted wires before routing.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/spc_func.sdc
+read_sdc $sdc_func
 report_grant base func
 puts [format "eco: base design setup_ps=%.1f at SS, hold_ps=%.1f at FF" [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
 

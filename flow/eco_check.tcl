@@ -28,7 +28,7 @@ write_spef $build_dir/6_final.spef
 if {[info exists setup_vt_margin]} {
   read_spef $build_dir/6_final.spef
   set ::clock_tree_built 1
-  read_sdc constraints/spc_func.sdc
+  read_sdc $sdc_func
   set db [ord::get_db]
   set swaps {}
   for {set round 0} {$round < 4} {incr round} {

@@ -34,7 +34,7 @@ if {$mode eq "shift"} {
   }
 }
 set ::clock_tree_built 1
-read_sdc constraints/spc_$mode.sdc
+read_sdc [set sdc_$mode]
 if {$mode eq "shift"} {
   rename set_case_analysis {}
   rename sdc_set_case_analysis set_case_analysis

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops swapped in: $swapped"
-read_sdc constraints/spc_func.sdc
+read_sdc $sdc_func
 set_parasitics
 
 # OUTLINE

@@ -8,7 +8,7 @@ read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
 
 # CONSTRAINTS THAT MATCH NOTHING
-set sdc constraints/spc_$mode.sdc
+set sdc [set sdc_$mode]
 if {[info exists ::env(CHECK_SDC)]} {
   set sdc $::env(CHECK_SDC)
 }

@@ -36,8 +36,11 @@ proc set_routing {} {
 }
 
 # STAGES
-proc open_stage {name {sdc constraints/spc_func.sdc}} {
-  global build_dir threads
+proc open_stage {name {sdc ""}} {
+  global build_dir threads sdc_func
+  if {$sdc eq ""} {
+    set sdc $sdc_func
+  }
   set_thread_count $threads
   read_libraries
   read_db $build_dir/$name.odb
@@ -50,6 +53,48 @@ proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb.tmp
   file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
+}
+
+# PINS OF ANOTHER LAYOUT
+# Every signal pin takes the shapes, layers and status of the pin of the same
+# name in a reference database of the same outline. A port that the reference
+# lacks, or one without shapes there, stops the stage.
+proc copy_pins {reference} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set source_db [odb::dbDatabase_create]
+  odb::read_db $source_db $reference
+  set source [[$source_db getChip] getBlock]
+  foreach side {xMin yMin xMax yMax} {
+    if {[[$source getDieArea] $side] != [[$block getDieArea] $side]} {
+      error "pin reference $reference has another outline"
+    }
+  }
+  set copied 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set reference_bterm [$source findBTerm $name]
+    if {$reference_bterm eq "NULL" || ![llength [$reference_bterm getBPins]]} {
+      error "pin reference $reference has no pin $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    foreach reference_bpin [$reference_bterm getBPins] {
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box [$reference_bpin getBoxes] {
+        set layer [$tech findLayer [[$box getTechLayer] getName]]
+        odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      $bpin setPlacementStatus [$reference_bpin getPlacementStatus]
+    }
+    incr copied
+  }
+  odb::dbDatabase_destroy $source_db
+  puts "pins: $copied copied from $reference"
 }
 
 # Master name of a leaf instance, without the library flavor suffix.
@@ -102,4 +147,14 @@ proc report_stage {name} {
     -fields {fanout cap slew} -digits 1 > $reports/$name.setup.rpt
   report_checks -path_delay min -group_path_count 5 -corner FF -digits 1 > $reports/$name.hold.rpt
   report_tns > $reports/$name.tns.rpt
+
+  # A grade that plans its SLVT share stops the stage above it, and keeps the
+  # database beside the stage's name for reading.
+  global slvt_plan_pct
+  if {[info exists slvt_plan_pct] && 100.0 * $slvt / max($cells, 1) > $slvt_plan_pct} {
+    if {[file exists $build_dir/$name.odb]} {
+      file rename -force $build_dir/$name.odb $build_dir/$name.stopped.odb
+    }
+    error [format "stage %s stopped: SLVT on %.1f%% of the cells, %s%% planned" $name [expr {100.0 * $slvt / $cells}] $slvt_plan_pct]
+  }
 }

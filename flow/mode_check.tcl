@@ -6,7 +6,7 @@ set stage_dir $build_dir
 if {[info exists ::env(CHECK_DIR)]} {
   set stage_dir $::env(CHECK_DIR)
 }
-set sdc constraints/spc_$mode.sdc
+set sdc [set sdc_$mode]
 if {[info exists ::env(CHECK_SDC_$mode)]} {
   set sdc $::env(CHECK_SDC_$mode)
 }

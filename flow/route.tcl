@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 # it is read, so it is read once the routed clock nets have their estimate.
 # scan_en and test_mode stay free, as in the clock stage.
 set ::clock_tree_built 1
-read_sdc constraints/spc_func.sdc
+read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # The scan inputs' hold counts from the register mean arrival, which moved by

@@ -38,7 +38,7 @@ foreach line [split $report "\n"] {
 # count from the register that the stage check uses once the wires are in.
 set setup_swaps {}
 if {[info exists setup_vt_margin]} {
-  read_sdc constraints/spc_func.sdc
+  read_sdc $sdc_func
   set db [ord::get_db]
   for {set round 0} {$round < 4} {incr round} {
     puts [format "setup: round %d, worst %.1f ps at SS" $round [worst_slack -max -corner SS]]

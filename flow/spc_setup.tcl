@@ -12,6 +12,12 @@ if {![info exists shadow_entries]} {
   set shadow_entries 128
 }
 
+# CONSTRAINTS
+# Each mode's SDC. A speed grade names its own, which set the grade's period,
+# budgets and bounds and then read these.
+set sdc_func constraints/spc_func.sdc
+set sdc_shift constraints/spc_shift.sdc
+
 # PLATFORM
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM

@@ -35,7 +35,7 @@ if {$mode eq "func"} {
     sdc_set_timing_derate {*}$args
   }
 }
-read_sdc constraints/spc_$mode.sdc
+read_sdc [set sdc_$mode]
 if {$mode eq "func"} {
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell

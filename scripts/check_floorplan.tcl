@@ -184,6 +184,57 @@ foreach bterm [$block getBTerms] {
 }
 puts "signal pins on their sides: $pin_count of [expr {[llength [$block getBTerms]] - $supply_pins}]"
 
+# PINS OF THE RELEASE
+# A grade that drops in where the release sits (pin_reference in its
+# settings, or CHECK_PIN_REFERENCE) must have each signal pin's shapes and
+# layers exactly as the release's database has them, and no other port.
+if {[info exists ::env(CHECK_PIN_REFERENCE)]} {
+  set pin_reference $::env(CHECK_PIN_REFERENCE)
+}
+if {[info exists pin_reference]} {
+  if {![file readable $pin_reference]} {
+    error "cannot read $pin_reference"
+  }
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $pin_reference
+  set reference_block [[$reference_db getChip] getBlock]
+  proc pin_shapes {bterm} {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    return [lsort $shapes]
+  }
+  set compared 0
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    lappend names $name
+    set reference_bterm [$reference_block findBTerm $name]
+    if {$reference_bterm eq "NULL"} {
+      fail "pin $name is not in the release's database $pin_reference"
+      continue
+    }
+    set shapes [pin_shapes $bterm]
+    if {![llength $shapes] || $shapes ne [pin_shapes $reference_bterm]} {
+      fail "pin $name differs from the release's: $shapes, against [pin_shapes $reference_bterm]"
+      continue
+    }
+    incr compared
+  }
+  foreach bterm [$reference_block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $names} {
+      fail "pin [$bterm getName] of the release is missing"
+    }
+  }
+  puts "signal pins equal to the release's ($pin_reference): $compared of [llength $names]"
+}
+
 # MACROS
 # Two rows of eight on the north and south core edges in the western two
 # thirds. Along each row the orientation alternates MY, R0, so a pair faces

@@ -48,7 +48,7 @@ if {$::env(CHECK_PART) eq "flat"} {
   read_libraries [list $corner]
   read_db $::env(CHECK_DATABASE)
   set ::clock_tree_built 1
-  read_sdc constraints/spc_func.sdc
+  read_sdc $sdc_func
   read_spef $::env(CHECK_SPEF)
 
   set channel [open $table.tmp w]
@@ -215,7 +215,7 @@ proc set_output_delay {args} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/spc_func.sdc
+read_sdc $sdc_func
 # COMPARISON
 # Every port's setup and hold slack, model less flat block, in ps.
 set tolerance $::env(CHECK_TOLERANCE)

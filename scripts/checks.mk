@@ -109,19 +109,31 @@ check-floorplan-final: $(FINAL_DATABASE)
 	CHECK_DATABASE=$< REQUIRE_CHAINS=1 openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(FAIL|PASS|note)|utilization|aspect"; exit $${PIPESTATUS[0]}
 
 # MODE CHECK
-# The stage check must stop a stage on a shift-mode bound tightened from
-# 1,111 to 1,000 ps, which the test-mode reset bypass into the SRAMs misses.
+# The stage check must stop a stage on the grade's shift-mode reset bound
+# tightened from 1,111 to 1,000 ps, which the test-mode reset bypass into the
+# SRAMs misses. The SDC files are copied and the one that sets the grade's
+# bound is edited, so the copy must differ from the original.
 MODES_DIR := $(BUILD)/selftest/modes
+ifeq ($(CONFIG),spc_fast)
+MODES_FUNC_SDC := spc_fast_func.sdc
+MODES_SHIFT_SDC := spc_fast_shift.sdc
+MODES_TIGHTEN := s/^set reset_bound 1111$$/set reset_bound 1000/
+else
+MODES_FUNC_SDC := spc_func.sdc
+MODES_SHIFT_SDC := spc_shift.sdc
+MODES_TIGHTEN := s/ reset_bound 1111}/ reset_bound 1000}/
+endif
 
 .PHONY: check-modes-selftest
 check-modes-selftest: $(BUILD)/4_cts.odb
 	rm -rf $(MODES_DIR)
 	mkdir -p $(MODES_DIR)
 	cp $< $(MODES_DIR)/4_cts.odb
-	sed 's/^set crossing_bound 1111$$/set crossing_bound 1000/' constraints/spc_common.sdc > $(MODES_DIR)/spc_common.sdc
-	grep -q "^set crossing_bound 1000$$" $(MODES_DIR)/spc_common.sdc
-	cp constraints/spc_shift.sdc $(MODES_DIR)/
-	MODES_DIR=$(MODES_DIR) CHECK_SDC_shift=$(MODES_DIR)/spc_shift.sdc openroad -no_init -exit scripts/stop_stage.tcl > $(MODES_DIR)/stop_stage.log 2>&1
+	cp constraints/*.sdc $(MODES_DIR)/
+	sed -i '$(MODES_TIGHTEN)' $(MODES_DIR)/$(MODES_SHIFT_SDC)
+	! cmp -s constraints/$(MODES_SHIFT_SDC) $(MODES_DIR)/$(MODES_SHIFT_SDC)
+	MODES_DIR=$(MODES_DIR) CHECK_SDC_func=constraints/$(MODES_FUNC_SDC) CHECK_SDC_shift=$(MODES_DIR)/$(MODES_SHIFT_SDC) \
+	  openroad -no_init -exit scripts/stop_stage.tcl > $(MODES_DIR)/stop_stage.log 2>&1
 	grep -E "^(modes:|FAIL|PASS|stopped)" $(MODES_DIR)/stop_stage.log
 	grep -q "^FAIL 4_cts shift: negative slack" $(MODES_DIR)/stop_stage.log
 	grep -q "^PASS 4_cts func" $(MODES_DIR)/stop_stage.log

@@ -47,6 +47,17 @@ compact_steps() {
 compact_steps > build/ci_compact.log 2>&1 &
 compact_job=$!
 
+# FAST GRADE
+# Its own synthesis and floorplan, on which the early checks hold the fast
+# grade's SDC to its limits. It runs beside the other two lanes.
+fast_steps() {
+    step "fast grade: synthesis and floorplan" make CONFIG=spc_fast CPUS=0-6 floorplan
+    step "fast grade: signoff early" signoff_verdict signoff run signoff/spc_fast.toml --early build/spc_fast/2_floorplan.odb
+    echo "$passed $failed ${failures[*]:-}" > build/ci_fast.result
+}
+fast_steps > build/ci_fast.log 2>&1 &
+fast_job=$!
+
 # RELEASE OUTLINE
 # The goals include the outline, which needs a layout, so the function
 # checks run on the detailed placement once the flow has built it.
@@ -69,6 +80,18 @@ if [ -f build/ci_compact.result ]; then
 else
     failed=$((failed + 1))
     failures+=("compact lane: no result")
+fi
+
+wait "$fast_job"
+cat build/ci_fast.log
+if [ -f build/ci_fast.result ]; then
+    read -r fast_passed fast_failed fast_failures < build/ci_fast.result
+    passed=$((passed + fast_passed))
+    failed=$((failed + fast_failed))
+    [ -n "$fast_failures" ] && failures+=("fast lane: $fast_failures")
+else
+    failed=$((failed + 1))
+    failures+=("fast lane: no result")
 fi
 
 for name in "${failures[@]}"; do

@@ -1,7 +1,7 @@
 # B REVISION
 # The frozen RTL with the B change applied to a copy. signoff/spc_b.toml
 # reads it through design_b.json.
-# Both outlines share the patched copy in build/spc_b.
+# Every layout shares the patched copy in build/spc_b.
 SPC_B := $(BUILD)_b
 build/spc_b/rtl/.patched: $(RTL) eco/spc_b.patch
 	rm -rf build/spc_b/rtl
@@ -17,7 +17,7 @@ eco-rtl: build/spc_b/rtl/.patched
 # from here. The sessions run ECO_THREADS threads on ECO_CPUS.
 ECO_BASE ?= $(BUILD)
 ECO_CPUS ?= $(CPUS)
-ifeq ($(CONFIG),spc)
+ifneq ($(filter spc spc_fast,$(CONFIG)),)
 ECO_THREADS ?= 8
 else
 ECO_THREADS ?= 7
@@ -33,13 +33,13 @@ endef
 
 # SYNTHESIS
 # The base's script on the patched copy. This netlist is what the ECO is
-# proved against.
-ifeq ($(CONFIG),spc)
-$(SPC_B)/1_synth.inputs: $(SPC_B)/rtl/.patched FORCE
-	$(call eco_stamp,$(SPC_B)/rtl/*.sv flow/synth.tcl flow/spc_setup.tcl,SHADOW_ENTRIES=$(SHADOW_ENTRIES))
+# proved against. The release and the fast grade each synthesize their own.
+ifneq ($(filter spc spc_fast,$(CONFIG)),)
+$(SPC_B)/1_synth.inputs: build/spc_b/rtl/.patched FORCE
+	$(call eco_stamp,build/spc_b/rtl/*.sv flow/synth.tcl flow/spc_setup.tcl $(wildcard flow/$(CONFIG).tcl),SHADOW_ENTRIES=$(SHADOW_ENTRIES))
 
 $(SPC_B)/1_synth.v: $(SPC_B)/1_synth.inputs
-	TMPDIR=/tmp SYNTH_OUT=$@ RTL_DIR=$(SPC_B)/rtl SHADOW_ENTRIES=$(SHADOW_ENTRIES) taskset -c $(ECO_CPUS) yosys -c flow/synth.tcl \
+	TMPDIR=/tmp SYNTH_OUT=$@ RTL_DIR=build/spc_b/rtl SHADOW_ENTRIES=$(SHADOW_ENTRIES) taskset -c $(ECO_CPUS) yosys -c flow/synth.tcl \
 	  > $(ECO_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO_LOGS)/1_synth.log; exit 1; }
 	@grep -A3 "Chip area for top module" $(SPC_B)/1_synth_stat.txt
 

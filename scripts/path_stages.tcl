@@ -58,7 +58,7 @@ switch -glob $stage {
 if {![string match 3_place* $stage]} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/spc_func.sdc
+read_sdc $sdc_func
 
 # HELPERS
 proc ps {seconds} {

@@ -6,7 +6,7 @@
 VIEW_DESIGN ?= $(CONFIG)
 VIEW_BASE ?= build/$(VIEW_DESIGN)
 VIEW_DIR ?= $(VIEW_BASE)/views
-ifeq ($(CONFIG),spc)
+ifneq ($(filter spc spc_fast,$(CONFIG)),)
 VIEW_THREADS ?= 8
 else
 VIEW_THREADS ?= 7
