@@ -9,9 +9,10 @@ CONFIG ?= spc
 export SPC_CONFIG := $(CONFIG)
 BUILD := build/$(CONFIG)
 LOGS := $(BUILD)/logs
-# OpenROAD runs 8 threads for the release and 7 for the derivative
-# (flow/spc_setup.tcl, flow/spc_compact.tcl), each held to cores of its own.
-ifeq ($(CONFIG),spc)
+# OpenROAD runs 8 threads for the release and the fast grade and 7 for the
+# compact derivative (flow/spc_setup.tcl, flow/spc_compact.tcl), each held to
+# cores of its own.
+ifneq ($(filter spc spc_fast,$(CONFIG)),)
 CPUS ?= 7-14
 else
 CPUS ?= 0-6
@@ -140,25 +141,26 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final_gds.inputs
 gds: $(BUILD)/6_final.gds
 
 # SIGN-OFF
-# Both outlines are built side by side on their own cores, each to GDS with
-# its B revision and views, then every level is signed off and checked.
-# Outside CI: it takes hours.
-# A layout that fails still leaves the other's levels to be signed off, and
+# The three layouts are built to GDS with their B revisions and views, and
+# every level is signed off and checked (scripts/signoff.sh runs the fast
+# grade's layout beside the first two lanes). Outside CI: it takes hours.
+# A layout that fails still leaves the others' levels to be signed off, and
 # the failure is counted at the end. A release is
 #   make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1
 # (scripts/signoff.sh says how the flags reach each level).
 # Memory: a detailed route peaked at 20.0 GB (spc) and 18.1 GB (spc_compact),
-# an ECO's at 18.2 GB. With -j2 at most two of these meet (38 GB), and the
-# sign-off lanes start only once both layouts are done.
+# an ECO's at 18.2 GB. At most two layouts run at once, so at most two of
+# these meet (38 GB).
 signoff:
-	$(MAKE) CONFIG=spc synth eco-synth
+	$(MAKE) CONFIG=spc synth eco-synth place_gp
+	$(MAKE) CONFIG=spc_fast synth eco-synth
 	mkdir -p build/signoff
 	rm -f build/signoff/layouts_failed
 	$(MAKE) -k -j2 layout-spc layout-spc_compact || touch build/signoff/layouts_failed
 	scripts/signoff.sh
 
-.PHONY: layout-spc layout-spc_compact
-layout-spc layout-spc_compact: layout-%:
+.PHONY: layout-spc layout-spc_compact layout-spc_fast
+layout-spc layout-spc_compact layout-spc_fast: layout-%:
 	$(MAKE) CONFIG=$* gds
 	$(MAKE) CONFIG=$* eco-synth eco
 	$(MAKE) CONFIG=$* views-all

@@ -322,4 +322,4 @@ The release bounds the ``clk`` and ``ring_clk`` handshakes and the reset inputs 
      - 1,111 ps
      - In ``func`` the inputs reach only the first stage of each reset synchronizer and are bounded like any other asynchronous input. In ``shift`` the test-mode bypass carries them to the registers and the SRAM address pins, and the shift capture needs them settled within the 10 ns period less the 40% that the tester takes. The release's 1,111 ps is kept there, since no bound may be easier than the release's.
 
-The stage check's self-test (``make CONFIG=spc_fast check-modes-selftest``) tightens the shift reset bound from 1,111 to 1,000 ps, which the bypass into the SRAMs misses, and the check must then stop the clock stage.
+The stage check's self-test (``make CONFIG=spc_fast check-modes-selftest``) tightens the shift reset bound from 1,111 to 900 ps and the check must then stop the clock stage. The fast layout's bypass into bank 12's SRAM address takes about 996 ps at the clock tree (+114.9 ps against 1,111 ps, runs/fast_trial.rst), so the release's tightened 1,000 ps would still pass.

@@ -110,14 +110,15 @@ check-floorplan-final: $(FINAL_DATABASE)
 
 # MODE CHECK
 # The stage check must stop a stage on the grade's shift-mode reset bound
-# tightened from 1,111 to 1,000 ps, which the test-mode reset bypass into the
-# SRAMs misses. The SDC files are copied and the one that sets the grade's
-# bound is edited, so the copy must differ from the original.
+# tightened below what the test-mode reset bypass into the SRAMs takes. The
+# SDC files are copied and the one that sets the grade's bound is edited, so
+# the copy must differ from the original. The fast grade's bypass takes about
+# 996 ps on its clock-tree database, so its bound is tightened to 900 ps.
 MODES_DIR := $(BUILD)/selftest/modes
 ifeq ($(CONFIG),spc_fast)
 MODES_FUNC_SDC := spc_fast_func.sdc
 MODES_SHIFT_SDC := spc_fast_shift.sdc
-MODES_TIGHTEN := s/^set reset_bound 1111$$/set reset_bound 1000/
+MODES_TIGHTEN := s/^set reset_bound 1111$$/set reset_bound 900/
 else
 MODES_FUNC_SDC := spc_func.sdc
 MODES_SHIFT_SDC := spc_shift.sdc

@@ -8,14 +8,13 @@ mkdir -p build/signoff
 summary=build/signoff/summary.txt
 : > "$summary"
 
-# Each outline is a lane on its own cores: the sign-off runs of its base and
-# B revision, then its own checks. SIGNOFF_FLAGS go to the compact levels.
+# Each layout is a lane: the sign-off runs of its base and B revision, then
+# its own checks. SIGNOFF_FLAGS go to the compact and fast levels.
 # The release's levels run without them, so their figures are checked
-# against the recorded ones and the two lanes never write runs/signoff.csv
-# together. With SIGNOFF_RELEASE=1 the release's levels run with --release,
+# against the recorded ones. With SIGNOFF_RELEASE=1 the release's levels run with --release,
 # one run serving both the record check and the release bars; signoff does
 # not take --release with --record, so the compact levels get release runs
-# of their own once both lanes are done, against the figures just recorded.
+# of their own once every lane is done, against the figures just recorded.
 lane() {
     local config=$1 cpus=$2 flags=$3
     local lane_summary=build/signoff/summary_$config.txt
@@ -34,7 +33,10 @@ lane() {
 
     signoff_level() {
         local level=$1
-        taskset -c "$cpus" signoff run "signoff/$level.toml" -j 7 $flags --out "build/signoff/$level" \
+        # Recording runs rewrite runs/signoff.csv, so they take turns.
+        local turn=()
+        [[ $flags == *--record* ]] && turn=(flock build/signoff/record.lock)
+        "${turn[@]}" taskset -c "$cpus" signoff run "signoff/$level.toml" -j 7 $flags --out "build/signoff/$level" \
             > "build/signoff/$level.log" 2>&1
         cat "build/signoff/$level.log"
         tail -n 1 "build/signoff/$level.log" | grep -q "^SIGNOFF PASS"
@@ -66,13 +68,24 @@ lane() {
 
 release_flag=""
 [ "${SIGNOFF_RELEASE:-0}" = 1 ] && release_flag=--release
-lane spc 7-14 "$release_flag" > build/signoff/lane_spc.log 2>&1 &
-release_lane=$!
-lane spc_compact 0-6 "${SIGNOFF_FLAGS:-}" > build/signoff/lane_spc_compact.log 2>&1 &
-compact_lane=$!
-wait "$release_lane" "$compact_lane"
 
-cat build/signoff/lane_spc.log build/signoff/lane_spc_compact.log
+# The fast grade's layout runs on cores 7 to 14 while the release's and the
+# compact lanes take cores 0 to 6 one after the other, so at most two
+# detailed routes or ECOs meet. Its own lane follows its layout.
+rm -f build/signoff/layout_fast_failed
+make -k layout-spc_fast > build/signoff/layout_spc_fast.log 2>&1 || touch build/signoff/layout_fast_failed &
+fast_layout=$!
+{
+    lane spc 0-6 "$release_flag" > build/signoff/lane_spc.log 2>&1
+    lane spc_compact 0-6 "${SIGNOFF_FLAGS:-}" > build/signoff/lane_spc_compact.log 2>&1
+} &
+early_lanes=$!
+wait "$fast_layout"
+lane spc_fast 7-14 "${SIGNOFF_FLAGS:-}" > build/signoff/lane_spc_fast.log 2>&1 &
+fast_lane=$!
+wait "$early_lanes" "$fast_lane"
+
+cat build/signoff/layout_spc_fast.log build/signoff/lane_spc.log build/signoff/lane_spc_compact.log build/signoff/lane_spc_fast.log
 
 release_run() {
     local level=$1 cpus=$2
@@ -86,20 +99,26 @@ release_run() {
 }
 release_levels=""
 if [ -n "$release_flag" ]; then
-    release_levels="spc_compact spc_compact_b"
+    release_levels="spc_compact spc_compact_b spc_fast spc_fast_b"
     rm -f build/signoff/summary_release_*.txt
-    release_run spc_compact 7-14 &
-    first=$!
-    release_run spc_compact_b 0-6 &
-    second=$!
-    wait "$first" "$second"
-    cat build/signoff/spc_compact_release.log build/signoff/spc_compact_b_release.log
+    for pair in "spc_compact spc_compact_b" "spc_fast spc_fast_b"; do
+        set -- $pair
+        release_run "$1" 7-14 &
+        first=$!
+        release_run "$2" 0-6 &
+        second=$!
+        wait "$first" "$second"
+        cat "build/signoff/${1}_release.log" "build/signoff/${2}_release.log"
+    done
 fi
 if [ -f build/signoff/layouts_failed ]; then
-    echo "FAILED: layouts (see the make output above)" >> "$summary"
+    echo "FAILED: layouts of spc and spc_compact (see the make output above)" >> "$summary"
 fi
-cat build/signoff/summary_spc.txt build/signoff/summary_spc_compact.txt >> "$summary"
-for config in spc spc_compact; do
+if [ -f build/signoff/layout_fast_failed ]; then
+    echo "FAILED: layout of spc_fast (build/signoff/layout_spc_fast.log)" >> "$summary"
+fi
+for config in spc spc_compact spc_fast; do
+    cat "build/signoff/summary_$config.txt" >> "$summary" 2>/dev/null
     [ -s "build/signoff/summary_$config.txt" ] || echo "FAILED: $config lane wrote no result" >> "$summary"
 done
 for level in $release_levels; do
