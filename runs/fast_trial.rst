@@ -19,22 +19,22 @@ Before repair
 
 Clock-tree database with the repair left out, SS, ``func``. Cell and wire are the worst path's data delay through cells and wires, from the launch pin to the endpoint:
 
-==============================  ==========  =======  ========  ========  =====
-class                           worst (ps)  failing  cell (ps) wire (ps) cells
-==============================  ==========  =======  ========  ========  =====
-west inputs                         +283.2        0     242.4      23.2      5
-east inputs                         +310.9        0     187.2      16.2      4
-east outputs                        +370.5        0      53.6       1.1      2
-walker inputs to the parity          -45.0        8     399.1      60.5     10
-SRAM address and write               +52.7        0     632.3      44.8     11
-SRAM read                           +328.1        0     400.1      22.5      9
-base write grant                    +116.4        0     661.4      34.1     10
-B grant, estimated                   +75.4        -         -         -      -
-reconciler match and drain           +75.7        0     672.9      19.0      9
-ring crossing, clk to ring_clk      +805.3        0      63.8       0.4      2
-ring crossing, ring_clk to clk      +813.3        0      79.0       0.7      3
-reset inputs                        +599.7        0      47.4      15.3      1
-==============================  ==========  =======  ========  ========  =====
+==============================  ==========  =======  =========  =========  =====
+class                           worst (ps)  failing  cell (ps)  wire (ps)  cells
+==============================  ==========  =======  =========  =========  =====
+west inputs                         +283.2        0      242.4       23.2      5
+east inputs                         +310.9        0      187.2       16.2      4
+east outputs                        +370.5        0       53.6        1.1      2
+walker inputs to the parity          -45.0        8      399.1       60.5     10
+SRAM address and write               +52.7        0      632.3       44.8     11
+SRAM read                           +328.1        0      400.1       22.5      9
+base write grant                    +116.4        0      661.4       34.1     10
+B grant, estimated                   +75.4        -          -          -      -
+reconciler match and drain           +75.7        0      672.9       19.0      9
+ring crossing, clk to ring_clk      +805.3        0       63.8        0.4      2
+ring crossing, ring_clk to clk      +813.3        0       79.0        0.7      3
+reset inputs                        +599.7        0       47.4       15.3      1
+==============================  ==========  =======  =========  =========  =====
 
 The B grant does not exist on the base, so its row is the base grant less the 41 ps that the release's ECO cost. In ``shift`` every class but one keeps over 100 ps, and the reset bypass from ``rst_n`` into bank 12's SRAM address keeps +3.7 ps against the 1,111 ps bound (695.6 ps of cells and 60.0 ps of wire through 12 cells). SLVT: 164 of 46,813 cells (0.35%).
 
@@ -51,17 +51,17 @@ The clock stage of ``make CONFIG=spc_fast cts`` (repeated to the digit by the ma
     modes: stage=4_cts mode=func setup_SS_ps=4.5 hold_SS_ps=28.5 setup_FF_ps=184.2 hold_FF_ps=10.0
     modes: stage=4_cts mode=shift setup_SS_ps=114.7 hold_SS_ps=28.5 setup_FF_ps=535.0 hold_FF_ps=10.0
 
-==============================  ==========  =======  ==========  =======
-class                           before (ps) failing   after (ps)  failing
-==============================  ==========  =======  ==========  =======
-walker inputs to the parity          -45.0        8        +4.8        0
-SRAM address and write               +52.7        0      +161.5        0
-SRAM read                           +328.1        0      +328.1        0
-base write grant                    +116.4        0      +109.4        0
-B grant, estimated                   +75.4        -       +68.4        -
-reconciler match and drain           +75.7        0       +75.7        0
-reset bypass in ``shift``             +3.7        0      +114.7        0
-==============================  ==========  =======  ==========  =======
+==============================  ===========  =======  ==========  =======
+class                           before (ps)  failing  after (ps)  failing
+==============================  ===========  =======  ==========  =======
+walker inputs to the parity           -45.0        8        +4.8        0
+SRAM address and write                +52.7        0      +161.5        0
+SRAM read                            +328.1        0      +328.1        0
+base write grant                     +116.4        0      +109.4        0
+B grant, estimated                    +75.4        -       +68.4        -
+reconciler match and drain            +75.7        0       +75.7        0
+reset bypass in ``shift``              +3.7        0      +114.7        0
+==============================  ===========  =======  ==========  =======
 
 After repair the worst walker path has 344.8 ps of cells and 57.8 ps of wire in 9 cells. SLVT is 190 of 47,547 cells (0.40%), and hold repair added 734 buffers (672 with the 20 ps margin and 62 for the shift paths), against the release's 859 on its routed layout. Hold at FF reads +10.0 ps in both modes, above the 6 ps reserve.
 
