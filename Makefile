@@ -201,6 +201,18 @@ path-classes:
 	  sed -n '/^classes:/,/^vt:/p' $(LOGS)/classes_$(CLASS_STAGE)_$$mode.log; \
 	done
 
+# LEAKAGE
+# Leakage at SS (the corner that sign-off's power does not take) of the
+# routed database with sign-off's extracted wires (run make signoff first).
+LEAKAGE_DATABASE ?= $(BUILD)/6_final.odb
+LEAKAGE_SPEF ?= build/signoff/$(CONFIG)/parasitics/SS.spef
+.PHONY: leakage
+leakage:
+	@LEAKAGE_CORNER=SS LEAKAGE_DATABASE=$(LEAKAGE_DATABASE) LEAKAGE_SPEF=$(LEAKAGE_SPEF) \
+	  $(OPENROAD) scripts/leakage.tcl > $(LOGS)/leakage_SS.log 2>&1 || { tail -5 $(LOGS)/leakage_SS.log; exit 1; }
+	@grep -q "^Total" $(LOGS)/leakage_SS.log || { echo "FAIL no power report in $(LOGS)/leakage_SS.log"; exit 1; }
+	@sed -n '/^Group/,/^Total/p' $(LOGS)/leakage_SS.log
+
 # POWER FEED POINTS
 # The feed points in signoff/spc.toml are derived from the floorplan's M9
 # straps by flow/power_sources.tcl; the check compares the two.

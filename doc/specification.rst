@@ -323,3 +323,18 @@ The release bounds the ``clk`` and ``ring_clk`` handshakes and the reset inputs 
      - In ``func`` the inputs reach only the first stage of each reset synchronizer and are bounded like any other asynchronous input. In ``shift`` the test-mode bypass carries them to the registers and the SRAM address pins, and the shift capture needs them settled within the 10 ns period less the 40% that the tester takes. The release's 1,111 ps is kept there, since no bound may be easier than the release's.
 
 The stage check's self-test (``make CONFIG=spc_fast check-modes-selftest``) tightens the shift reset bound from 1,111 to 900 ps and the check must then stop the clock stage. The fast layout's bypass into bank 12's SRAM address takes about 996 ps at the clock tree (+114.9 ps against 1,111 ps, runs/fast_trial.rst), so the release's tightened 1,000 ps would still pass.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+At 1.0 ns edge 3 has 967 ps after the setup uncertainty against its 490 ps budget, so the SRAM read needs no lead at all. The lead comes out of the edge-2 address and write paths, which keep the rest. The release's window of 60 to 100 ps, aimed at 85 ps, still fits:
+
+* The lower end serves the SRAM inputs' 50 ps of hold, which does not depend on the period.
+* At the upper end the edge-2 paths give up 100 ps. On the fast clock-tree database they kept +161.5 ps with the SRAMs 72.1 to 89.4 ps ahead, and the read paths +328.1 ps (runs/fast_trial.rst), so 100 ps of lead leaves over 100 ps on each.
+
+``make CONFIG=spc_fast clock-report`` reads the lead at SS, TT and FF on the routed layout.
+
+Vt
+~~
+
+SLVT may take 28% of the instances. The flow plans for at most 20% and stops a stage above it (``slvt_plan_pct``), so that late repairs and the B ECO keep room. SLVT is used by slack, never by module: repair swaps a cell only on a failing path, and the routed step swaps the cells on paths that end within ``setup_vt_margin`` (10 ps) at SS on the extracted wires. An SLVT cell leaks about 6.3 times its LVT twin at SS, and it also shortens the short paths beside a setup cone, so hold at FF is read against the 6 ps reserve after each Vt step.

@@ -39,6 +39,7 @@ $(SELFTEST_DIR)/bad_func.sdc: constraints/spc_func.sdc constraints/spc_common.sd
 check-selftest: check-xprop-selftest $(SELFTEST_DIR)/pin_moved.def $(SELFTEST_DIR)/bad_func.sdc $(BUILD)/power_sources.txt
 	CHECK_DATABASE=$(SELFTEST_DIR)/pin_moved.def openroad -no_init -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/floorplan.log 2>&1; \
 	  status=$$?; grep "^FAIL" $(SELFTEST_DIR)/floorplan.log; [ $$status -ne 0 ] && grep -q "^FAIL pin lookup0_valid" $(SELFTEST_DIR)/floorplan.log
+	[ "$(CONFIG)" != spc_fast ] || grep -q "^FAIL pin lookup0_valid differs from the release's" $(SELFTEST_DIR)/floorplan.log
 	CHECK_DATABASE=$(BUILD)/3_place_gp.odb CHECK_MODE=func CHECK_SDC=$(SELFTEST_DIR)/bad_func.sdc openroad -no_init -exit flow/gpl_check.tcl > $(SELFTEST_DIR)/gpl_check.log 2>&1; \
 	  status=$$?; grep "^FAIL" $(SELFTEST_DIR)/gpl_check.log; [ $$status -ne 0 ] && grep -q "matches nothing" $(SELFTEST_DIR)/gpl_check.log
 	sed '0,/\["M9", [0-9.]*, /s//["M9", 1.00, /' signoff/$(CONFIG).toml > $(SELFTEST_DIR)/moved_source.toml
