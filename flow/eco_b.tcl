@@ -267,13 +267,36 @@ foreach iterm $arbiter_loads {
 # clearing || (queue count != 0 && head bank), so those gates read the queue
 # count beside the grant. The queue count reaches the arbiter only through
 # the grant, so each of them takes the new grant in its place, from a third
-# copy of the final gate.
+# copy of the final gate. Repair may have put a buffer on the way, outside
+# the region since its buffers join no group: the buffer then takes the new
+# grant at its input and stays where it is.
+proc repeats_into {inst group} {
+  if {[family $inst] ne "BUF"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {$other ne $inst && [$other getGroup] ne $group && ![repeats_into $other $group]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set blocked_loads {}
 foreach iterm [$queue_nonzero getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && $inst ne $old_grant} {
     if {[$inst getGroup] ne $group} {
-      error "the queue count drives [$inst getName] outside the arbiter"
+      if {![repeats_into $inst $group]} {
+        error "the queue count drives [$inst getName] outside the arbiter"
+      }
+      puts "eco: [$inst getName] repeats the queue count into the arbiter and takes the grant"
     }
     lappend blocked_loads $iterm
   }

@@ -45,6 +45,7 @@ proc open_stage {name {sdc ""}} {
   read_libraries
   read_db $build_dir/$name.odb
   read_sdc $sdc
+  reserve_region
   set_parasitics
   set_routing
 }
@@ -53,6 +54,21 @@ proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb.tmp
   file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
+}
+
+# REGION RESERVE
+# A grade whose B ECO needs room on the paths through the bank arbiter sets
+# region_reserve. The flow's repair sessions then read the arbiter's cells
+# that much slower than the SDC's late derate, so the base keeps the room.
+# The stage check and sign-off time the SDC as written.
+proc reserve_region {} {
+  global region_reserve
+  if {![info exists region_reserve]} {
+    return
+  }
+  set cells [get_cells u_bank_arbiter/*]
+  set_timing_derate -late [expr {1.05 * $region_reserve}] -cell_delay $cells
+  puts [format "region reserve: %d arbiter cells derated by %.3f late" [llength $cells] [expr {1.05 * $region_reserve}]]
 }
 
 # PINS OF ANOTHER LAYOUT

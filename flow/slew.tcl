@@ -39,6 +39,7 @@ foreach line [split $report "\n"] {
 set setup_swaps {}
 if {[info exists setup_vt_margin]} {
   read_sdc $sdc_func
+  reserve_region
   set db [ord::get_db]
   for {set round 0} {$round < 4} {incr round} {
     puts [format "setup: round %d, worst %.1f ps at SS" $round [worst_slack -max -corner SS]]

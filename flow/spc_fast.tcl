@@ -22,3 +22,12 @@ set slvt_plan_pct 20
 # As for the compact outline: the cells on paths that end within 10 ps at SS
 # on the extracted wires take their SLVT twin, which keeps the routing.
 set setup_vt_margin 10
+
+# B ECO ROOM
+# The B ECO puts four gates (the bank match's AND3, the head test, the yield
+# NAND3 and the grant OA31, 155 ps) between the lookups' bank match and the
+# arbiter's blocked terms. On the first fast base its worst grant path missed
+# by 66.7 ps on estimated wires, and routing took another 42 ps from the
+# compact's grant. That path holds 577 ps of the arbiter's cells, so the base
+# is repaired with them read 20% slower.
+set region_reserve 1.2
