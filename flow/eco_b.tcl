@@ -1,5 +1,6 @@
 source flow/spc_setup.tcl
 source flow/lib.tcl
+source flow/route_edit.tcl
 source flow/eco_query.tcl
 
 set base_dir $::env(ECO_BASE)
@@ -469,6 +470,40 @@ report_grant eco func
 puts [format "eco: design setup_ps=%.1f at SS, hold_ps=%.1f at FF" [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
 set grant_pins [get_pins [lmap inst [grant_copies] {string cat [$inst getName] /Y}]]
 set grant_setup [get_property [lindex [find_timing_paths -through $grant_pins -path_delay max -corner SS] 0] slack]
+
+# VT ON THE GRANT
+# Where the grant still misses and the grade sets setup_vt_margin, the cells
+# that the ECO may change on each grant path that ends within the margin take
+# their SLVT twin, which keeps their footprint, in rounds.
+if {$grant_setup < 0 && [info exists setup_vt_margin]} {
+  set vt_swaps {}
+  for {set round 0} {$round < 4} {incr round} {
+    set swapped_now 0
+    foreach end [find_timing_paths -through $grant_pins -path_delay max -corner SS -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $setup_vt_margin] {
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {([$inst getGroup] ne $group && $inst ni $added) || [regexp {^(SDF|DFF|ICG)} $master]
+            || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+          continue
+        }
+        $inst swapMaster [$db findMaster $twin]
+        dict set vt_swaps [$inst getName] $twin
+        incr swapped_now
+      }
+    }
+    if {!$swapped_now} {
+      break
+    }
+  }
+  set grant_setup [get_property [lindex [find_timing_paths -through $grant_pins -path_delay max -corner SS] 0] slack]
+  puts [format "eco: %d region cells swapped to SLVT on the grant, grant setup_ps=%.1f at SS" [dict size $vt_swaps] $grant_setup]
+  report_grant eco_vt func
+}
 if {$grant_setup < 0} {
   error "grant setup slack at SS is $grant_setup ps on estimated wires"
 }
@@ -498,22 +533,7 @@ foreach net $touched {
 puts "eco: [llength $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-# A pin that the router finds no access to (DRT-1231) can sit on a net that
-# the patch did not touch. Its wires go too, and the route runs once more.
-if {[catch {detailed_route -output_drc $reports/6_eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
-  set pins [regexp -all -inline {No access point for ([^ /]+)/([^ ]+)} $message]
-  if {![string match *DRT-1231* $message] || ![llength $pins]} {
-    error $message
-  }
-  foreach {match inst_name pin} $pins {
-    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: DRT-1231 at $inst_name/$pin, net [$net getName] rerouted"
-  }
-  detailed_route -output_drc $reports/6_eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-}
+route_edit $reports/6_eco_route_drc.rpt
 
 # FILL
 filler_placement [concat {*}[lmap flavor $vt_flavors {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]

@@ -90,4 +90,37 @@ dict for {name twin} $setup_swaps {
 odb::write_db $routed $build_dir/6_final.odb.tmp
 file rename -force $build_dir/6_final.odb.tmp $build_dir/6_final.odb
 odb::write_def $routed_block $build_dir/6_final.def
+
+# SLEW AFTER THE SWAPS
+# A wire whose own resistance makes the slew is not helped by a faster
+# driver, so the swapped drivers are timed again against the library's
+# limit. Pins still over it are repaired on the routed layout
+# (flow/slew_repair.tcl) and the stage is timed again, and a second pass
+# (SLEW_FINAL) stops on any pin still over it.
+set db [ord::get_db]
+foreach name [dict keys $drivers] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
+    $inst swapMaster [$db findMaster $twin]
+  }
+}
+set_max_transition 320 [current_design]
+with_output_to_variable report {
+  report_check_types -max_slew -violators
+}
+set over [llength [lsort -unique [regexp -all -line -inline {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\))} $report]]]
+puts "slew: $over pins over 320 ps on the extracted wires after the swaps"
+file delete $build_dir/slew_nets.txt
+if {$over && ![info exists ::env(SLEW_FINAL)]} {
+  set channel [open $build_dir/slew_nets.txt w]
+  puts $channel $report
+  close $channel
+  puts "slew: repair follows (flow/slew_repair.tcl)"
+  exit 0
+}
+if {$over} {
+  puts $report
+  file rename -force $build_dir/6_final.odb $build_dir/6_final.stopped.odb
+  error "stage 6_final stopped: $over pins over the slew limit"
+}
 check_modes 6_final
