@@ -118,7 +118,7 @@ cts: $(BUILD)/4_cts.odb
 
 # ROUTING, FILL AND SLEW ON EXTRACTED WIRES
 $(BUILD)/6_final.inputs: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/slew.tcl flow/slew_repair.tcl flow/route_edit.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/slew.tcl flow/slew_check.tcl flow/slew_repair.tcl flow/route_edit.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs
 	$(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 \
@@ -127,7 +127,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs
 	$(OPENROAD) flow/slew.tcl > $(LOGS)/6_slew.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_slew.log; exit 1; }
 	@grep -E "^(slew:|modes:)" $(LOGS)/6_slew.log
-	@if [ -f $(BUILD)/slew_nets.txt ]; then \
+	@if ls $(BUILD)/slew_nets_*.txt > /dev/null 2>&1; then \
 	  $(OPENROAD) flow/slew_repair.tcl > $(LOGS)/6_slew_repair.log 2>&1 || { tail -20 $(LOGS)/6_slew_repair.log; exit 1; }; \
 	  grep -E "^slew repair:" $(LOGS)/6_slew_repair.log; \
 	  SLEW_FINAL=1 $(OPENROAD) flow/slew.tcl > $(LOGS)/6_slew_final.log 2>&1 || { tail -20 $(LOGS)/6_slew_final.log; exit 1; }; \

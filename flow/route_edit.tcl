@@ -7,7 +7,8 @@ proc route_edit {report} {
   if {![catch {detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1} message]} {
     return
   }
-  set pins [regexp -all -inline {No access point for ([^ /]+)/([^ ]+)} $message]
+  set pins [concat [regexp -all -inline {No access point for ([^ /]+)/([^ ]+)} $message] \
+    [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $message]]
   if {![string match *DRT-1231* $message] || ![llength $pins]} {
     error $message
   }

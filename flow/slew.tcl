@@ -93,34 +93,25 @@ odb::write_def $routed_block $build_dir/6_final.def
 
 # SLEW AFTER THE SWAPS
 # A wire whose own resistance makes the slew is not helped by a faster
-# driver, so the swapped drivers are timed again against the library's
-# limit. Pins still over it are repaired on the routed layout
-# (flow/slew_repair.tcl) and the stage is timed again, and a second pass
-# (SLEW_FINAL) stops on any pin still over it.
-set db [ord::get_db]
-foreach name [dict keys $drivers] {
-  set inst [[ord::get_db_block] findInst $name]
-  if {[regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
-    $inst swapMaster [$db findMaster $twin]
+# driver, so the layout is checked again against the library's limit, each
+# corner in a session of its own (flow/slew_check.tcl). Pins still over it
+# are repaired on the routed layout (flow/slew_repair.tcl) and the stage is
+# timed again, and a second pass (SLEW_FINAL) stops on any pin still over it.
+set over_corners {}
+foreach corner {SS FF} {
+  file delete $build_dir/slew_nets_$corner.txt
+  exec env SLEW_CORNER=$corner openroad -no_init -exit flow/slew_check.tcl > $build_dir/logs/6_slew_check_$corner.log 2>@1
+  if {[file exists $build_dir/slew_nets_$corner.txt]} {
+    lappend over_corners $corner
   }
 }
-set_max_transition 320 [current_design]
-with_output_to_variable report {
-  report_check_types -max_slew -violators
-}
-set over [llength [lsort -unique [regexp -all -line -inline {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\))} $report]]]
-puts "slew: $over pins over 320 ps on the extracted wires after the swaps"
-file delete $build_dir/slew_nets.txt
-if {$over && ![info exists ::env(SLEW_FINAL)]} {
-  set channel [open $build_dir/slew_nets.txt w]
-  puts $channel $report
-  close $channel
+puts "slew: pins over the limit at: [expr {[llength $over_corners] ? $over_corners : {no corner}}]"
+if {[llength $over_corners] && ![info exists ::env(SLEW_FINAL)]} {
   puts "slew: repair follows (flow/slew_repair.tcl)"
   exit 0
 }
-if {$over} {
-  puts $report
+if {[llength $over_corners]} {
   file rename -force $build_dir/6_final.odb $build_dir/6_final.stopped.odb
-  error "stage 6_final stopped: $over pins over the slew limit"
+  error "stage 6_final stopped: pins over the slew limit at $over_corners"
 }
 check_modes 6_final

@@ -2,7 +2,13 @@ source flow/spc_setup.tcl
 source flow/lib.tcl
 source flow/route_edit.tcl
 set_thread_count $threads
-read_libraries
+
+# The corner that has pins over the limit is loaded alone, as it was checked.
+set corner [lindex [lmap corner {SS FF} {expr {[file exists $build_dir/slew_nets_$corner.txt] ? $corner : [continue]}}] 0]
+if {$corner eq ""} {
+  error "no corner has pins over the slew limit"
+}
+read_libraries [list $corner]
 read_db $build_dir/6_final.odb
 set_parasitics
 set_routing
@@ -25,6 +31,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 global_route -start_incremental
+set_max_transition 320 [current_design]
 repair_design -slew_margin 0 -cap_margin 0
 
 set added {}
@@ -42,7 +49,7 @@ dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
-puts "slew repair: [llength $added] buffers added"
+puts "slew repair: [llength $added] buffers added at $corner"
 if {![llength $added]} {
   error "slew repair added nothing"
 }

@@ -81,7 +81,7 @@ Known weaknesses:
 
 Tools: Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off. `make eco-rtl` needs `patch`, and `make model` needs Debian's rumur.
 
-Every flow target takes `CONFIG=spc` (the default, into build/spc/) or `CONFIG=spc_compact` (into build/spc_compact/). The release runs OpenROAD on 8 threads on cores 7 to 14 and the compact outline on 7 threads on cores 0 to 6 (`CPUS` moves them).
+Every flow target takes `CONFIG=spc` (the default, into build/spc/), `CONFIG=spc_compact` (into build/spc_compact/) or `CONFIG=spc_fast` (the 1.0 GHz grade, into build/spc_fast/). The release and the fast grade run OpenROAD on 8 threads on cores 7 to 14 and the compact outline on 7 threads on cores 0 to 6 (`CPUS` moves them).
 
 | command | what it does |
 |---|---|
@@ -93,12 +93,14 @@ Every flow target takes `CONFIG=spc` (the default, into build/spc/) or `CONFIG=s
 | `make signoff` | both outlines rebuilt side by side, each with its B revision and views, then all four levels signed off and checked (hours, outside CI); `SIGNOFF_FLAGS=--record` records the compact levels' figures, and the release's are checked against theirs; `SIGNOFF_RELEASE=1` adds the release bars: `--release` on the release's levels, and a release run of each compact level after its recorded run |
 | `make check-views` | each timing model against the flat routed block (`check-views-b` for the B revision) |
 | `make clock-report` | insertion, skew and SRAM clock lead at SS, TT and FF, with sign-off's parasitics |
+| `make path-classes` | the endpoints that fail setup at SS by class, with the cell and wire delay of each class's worst path, on a stage's database in both modes (`CLASS_STAGE=4_cts` by default) |
+| `make leakage` | leakage at SS of the routed layout with sign-off's parasitics |
 | `make eco-timing` | the write grant's slack on the base and on the B layout, with sign-off's extracted wires |
 | `make check-scan` | scan shift simulation of the routed netlist through every chain |
 | `make check-xprop` | four-state simulation in Icarus: no control output unknown after reset |
-| `make ci` | the CI run: sign-off's function checks on both revisions, both outlines' flows through global placement beside each other with their checks, `signoff run --early` on each, the compact's outline goal and the own checks |
+| `make ci` | the CI run: sign-off's function checks on both revisions, both outlines' flows through global placement beside each other with their checks, `signoff run --early` on each and on the fast grade's floorplan, the compact's outline goal and the own checks |
 | `make model` | the Murphi models (outside CI) |
 
-Measurement scripts: `scripts/region_budget.tcl` (cell area by region and tracks at the array's cuts), `scripts/congestion_map.tcl` with `scripts/congestion_image.py` (global-route map), `scripts/path_stages.tcl` (one path stage by stage).
+Measurement scripts: `scripts/cts_unrepaired.tcl` (the clock stage without its timing repair, for a trial's class table), `scripts/region_budget.tcl` (cell area by region and tracks at the array's cuts), `scripts/congestion_map.tcl` with `scripts/congestion_image.py` (global-route map), `scripts/path_stages.tcl` (one path stage by stage).
 
 The test command is `make ci`, which `.ci/run` calls.
