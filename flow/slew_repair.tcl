@@ -31,8 +31,36 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 global_route -start_incremental
-set_max_transition 320 [current_design]
-repair_design -slew_margin 0 -cap_margin 0
+# The far loads of a resistive wire get a buffer of their own at their
+# centre, since resizing repair leaves a driver that is already the largest.
+set loads {}
+set channel [open $build_dir/slew_nets_$corner.txt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+    set pin [get_pins $name]
+    dict set loads [get_full_name [get_nets -of_objects $pin]] $name 1
+  }
+}
+close $channel
+set index 0
+dict for {net pins} $loads {
+  set xs {}
+  set ys {}
+  foreach name [dict keys $pins] {
+    set inst [[ord::get_db_block] findInst [file dirname $name]]
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {([tcl::mathop::+ {*}$xs] / double([llength $xs])) / $dbu}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / double([llength $ys])) / $dbu}]
+  set master [expr {[dict size $pins] > 16 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  insert_buffer -buffer_cell $master -net $net -load_pins [dict keys $pins] -location [list $x $y] \
+    -buffer_name slew_split_$index -net_name slew_split_net_$index
+  puts [format "slew repair: %s drives %d far loads of %s at (%.1f, %.1f)" $master [dict size $pins] $net $x $y]
+  incr index
+}
 
 set added {}
 set statuses {}

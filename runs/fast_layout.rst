@@ -1,0 +1,53 @@
+Fast grade: routed base, B ECO and closure
+==========================================
+
+The trial (runs/fast_trial.rst) left every class positive at the clock tree, so the first base went to routing unchanged. Three faults came up on the way to sign-off, each fixed at its cause in the flow: the B grant had no room on the base, one wire-dominated slew survived the routed Vt step, and a fast-corner slew was read too well with both corners loaded.
+
+First base (764b368)
+--------------------
+
+``make CONFIG=spc_fast gds`` of 764b368, 8 threads on cores 7 to 14, 67 minutes from synthesis to GDS. Global route had no overflow (M2 39.1%, M4 26.8%, M6 11.0% used). The stage checks, both modes, SS and FF:
+
+==================  ==============  ===============  ==========
+stage               func setup SS   shift setup SS   hold FF
+==================  ==============  ===============  ==========
+clock tree          +4.5 ps         +114.7 ps        +10.0 ps
+global route        +2.0 ps         +115.2 ps        +10.3 ps
+routed, Vt step     +11.8 ps        +150.5 ps        +8.5 ps
+==================  ==============  ===============  ==========
+
+The routed Vt step (``setup_vt_margin`` 10 ps) read +5.7 ps on the flow's extraction and swapped 9 cells to SLVT. ``signoff run`` then passed 27 checks and failed ``electrical``: 58 pins at up to 400.7 ps against 320 ps, in every corner, all loads of one net (89 NOR2 inputs behind the repair buffer ``place3481``). The flow had already given that buffer its SLVT twin, which did not help, because the slew came from the wire: 227 ps at the driver and 400.7 ps at the far loads on the flow's own extraction. Setup read +9.8 ps and hold +9.2 ps at sign-off.
+
+The B ECO stopped twice on this base:
+
+* Repair had put a buffer (``u_bank_arbiter/place3396``, outside the region, since repair buffers join no group) between the queue count and the arbiter's 16 blocked terms, and the script refused a queue-count load outside the arbiter. The script now lets a buffer that repeats the queue count into the arbiter take the new grant at its input and stay where it is.
+* The grant then missed by 66.7 ps on estimated wires, through the bank match, the ECO's four gates, that buffer and the arbiter into ``u_read_mux.select[24]``. The ECO's sizing had resized 20 region cells. A Vt step on the region's cells of the failing grant paths (now in ``flow/eco_b.tcl``, taken only where the grant misses) swapped 216 cells and reached -9.8 ps, still short.
+
+Fixes
+-----
+
+* Room for the B grant (F3). The ECO's four gates add about 155 ps between the lookups' bank match and the blocked terms, and the path holds 577 ps of the arbiter's cells. The fast flow's repair sessions therefore read the arbiter's cells 20% slower (``region_reserve`` in flow/spc_fast.tcl): 66.7 ps of miss and about 42 ps that routing took from the compact's grant, against 115 ps from the derate. The stage check and sign-off time the SDC as written. The write queue stays where it is.
+* Slew behind a resistive wire. The routed stage now checks the layout again after its swaps and repairs pins still over the limit on the extracted wires with an incremental route (``flow/slew_repair.tcl``). On the first base that added one buffer, rerouted 2 nets and routed clean.
+* Slew at FF. The second base passed the flow's check but sign-off read 9 pins at up to 326.8 ps at FF behind a BUFx24 (``load_slew57``) on a resistive wire. The fast corner alone reads 326.8 ps there, and the session with both corners loaded read 294.4 ps. Each corner is now checked in a session of its own (``flow/slew_check.tcl``), and the repair loads the corner that failed.
+
+Second base (9f65c22, with the reserve)
+---------------------------------------
+
+==================  ==============  ===============  ==========
+stage               func setup SS   shift setup SS   hold FF
+==================  ==============  ===============  ==========
+placement           +8.6 ps (ideal clocks, repair session)
+clock tree          +0.6 ps         +116.7 ps        +10.1 ps
+global route        +1.1 ps         +119.2 ps        +10.2 ps
+routed, Vt step     +14.9 ps        +153.7 ps        +6.6 ps
+==================  ==============  ===============  ==========
+
+The routed Vt step, in the session with the reserve, swapped 90 cells. Hold at FF reads +6.6 ps in the stage check, just above the 6 ps reserve. The B ECO on this base kept the grant positive without any Vt step::
+
+    grant: base mode=func corner=SS setup_ps=213.5 hold_ps=213.2
+    eco: 9 blocked terms moved from u_bank_arbiter/_0212_ to the grant
+    eco: 17 cells added, 15 spares taken, 0 tie cells removed
+    eco: 43 cells resized
+    grant: eco mode=func corner=SS setup_ps=71.6 hold_ps=190.5
+
+against -66.7 ps on the first base. Its route then stopped on a DRT-1231 message in a form that the retry did not read, which is fixed. ``signoff run --record`` on this base failed only ``electrical``, the 9 FF pins above (setup +16.5 ps, hold +6.5 ps, power 66.8 mW at TT).
