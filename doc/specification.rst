@@ -338,3 +338,13 @@ Vt
 ~~
 
 SLVT may take 28% of the instances. The flow plans for at most 20% and stops a stage above it (``slvt_plan_pct``), so that late repairs and the B ECO keep room. SLVT is used by slack, never by module: repair swaps a cell only on a failing path, and the routed step swaps the cells on paths that end within ``setup_vt_margin`` (10 ps) at SS on the extracted wires. An SLVT cell leaks about 6.3 times its LVT twin at SS, and it also shortens the short paths beside a setup cone, so hold at FF is read against the 6 ps reserve after each Vt step.
+
+Room for the B revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The B ECO puts four gates (about 155 ps) between the lookups' bank match and the arbiter's blocked terms, and only the region's cells may change after the base is routed. At 1.0 ns the first fast base left the ECO's grant 66.7 ps short on estimated wires, and 216 region cells swapped to SLVT brought it only to -9.8 ps (runs/fast_layout.rst). The fast flow's repair sessions therefore read the arbiter's cells 20% slower than the SDC does (``region_reserve`` 1.2), so every base path through the arbiter keeps room for the ECO's gates. The write queue's slot registers and head select stay beside the region. The stage check and sign-off time the SDC as written.
+
+Routed slew
+~~~~~~~~~~~
+
+The routed stage checks slew against the library's 320 ps at SS and at FF, each corner in a session of its own, because with both corners loaded the fast corner's slew on a resistive wire read 294 ps where the fast corner alone reads 327 ps. A pin still over the limit after the Vt step has its net's far loads split onto a buffer of their own, placed among them, and routed incrementally (``flow/slew_repair.tcl``), and a second check stops the stage on any pin still over.

@@ -4,16 +4,25 @@
 # the edit did not touch. Its wires go too, and the route runs once more.
 proc route_edit {report} {
   set block [ord::get_db_block]
-  if {![catch {detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1} message]} {
+  set command "detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1"
+  set log [file rootname $report].log
+  if {![catch {tee -file $log $command} message]} {
     return
   }
-  set pins [concat [regexp -all -inline {No access point for ([^ /]+)/([^ ]+)} $message] \
-    [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $message]]
-  if {![string match *DRT-1231* $message] || ![llength $pins]} {
+  set channel [open $log]
+  set text "$message\n[read $channel]"
+  close $channel
+  set pins [concat [regexp -all -inline {No access point for ([^ /]+)/([^ ]+)} $text] \
+    [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]]
+  if {![string match *DRT-1231* $text] || ![llength $pins]} {
     error $message
   }
   foreach {match inst_name pin} $pins {
-    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set net [[$inst findITerm $pin] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
