@@ -36,13 +36,12 @@ Second base (9f65c22, with the reserve)
 ==================  ==============  ===============  ==========
 stage               func setup SS   shift setup SS   hold FF
 ==================  ==============  ===============  ==========
-placement           +8.6 ps (ideal clocks, repair session)
 clock tree          +0.6 ps         +116.7 ps        +10.1 ps
 global route        +1.1 ps         +119.2 ps        +10.2 ps
 routed, Vt step     +14.9 ps        +153.7 ps        +6.6 ps
 ==================  ==============  ===============  ==========
 
-The routed Vt step, in the session with the reserve, swapped 90 cells. Hold at FF reads +6.6 ps in the stage check, just above the 6 ps reserve. The B ECO on this base kept the grant positive without any Vt step::
+Placement read +8.6 ps with ideal clocks in its repair session, which carries the reserve. The routed Vt step, in the session with the reserve, swapped 90 cells. Hold at FF reads +6.6 ps in the stage check, just above the 6 ps reserve. The B ECO on this base kept the grant positive without any Vt step::
 
     grant: base mode=func corner=SS setup_ps=213.5 hold_ps=213.2
     eco: 9 blocked terms moved from u_bank_arbiter/_0212_ to the grant

@@ -23,3 +23,5 @@ release_levels_1_1,2026-12-24,"9bef441 fresh clone, ECO check, views and sign-of
 compact_base,2026-12-24,"2e6c98d flow, working build (slew.tcl run by hand on the clone's routed database)",6_final and full sign-off of spc_compact with --record (SIGNOFF PASS; 12 cells to SLVT; skew 29.9 ps and SRAM lead 68.2 to 86.4 ps at SS),+13.0 (sign-off func; +46.3 shift),0,+7.0 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass",5800 cells + 6001 SRAM
 release_1_1,2026-12-24,"49795a9, fresh clone, one uninterrupted make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1 (2 h 47 min)","6_final, B ECO and views of both outlines; full sign-off of the four levels (SIGNOFF PASS each: spc and spc_b with --release, record 18 of 18 each; spc_compact and spc_compact_b with --record, then --release PASS each); 29 of 29 own checks; figures identical to the hand-finished runs",+19.4 spc / +19.2 spc_b / +13.0 spc_compact / +12.5 spc_compact_b (sign-off func at SS),0,+8.4 / +8.3 / +7.0 / +6.4 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass on each",5775 / 5780 / 5800 / 5804 cells + 6001 SRAM
 fast_trial,2026-12-24,"764b368 flow (working tree of its files), make CONFIG=spc_fast cts, and the clock stage with its repair left out (scripts/cts_unrepaired.tcl)","4_cts: class table before and after the stage repair, both modes (runs/fast_trial.rst)","-45.0 walker parity before repair (8 endpoints); +4.5 after (stage check func at SS; +114.7 shift)",0,+10.0 (stage check at FF),not routed,not routed,5908 cells + 6001 SRAM
+fast_base1,2026-12-24,"764b368, make CONFIG=spc_fast gds, then signoff run --record (figures not kept) and the B ECO","6_final; signoff FAIL on electrical only (58 pins at up to 400.7 ps behind one 89-load buffer); B ECO stopped (queue count through a repair buffer, then grant -66.7 ps on estimated wires; -9.8 ps after 216 region Vt swaps)",+9.8 (sign-off func at SS; stage check +11.8 func / +150.5 shift),0,+9.2 (sign-off at FF),0,0 router markers,5789 cells + 6001 SRAM
+fast_base2,2026-12-24,"9f65c22 (region_reserve 1.2), make CONFIG=spc_fast gds; slew stage of 5b0fa86 by hand","6_final; signoff FAIL on electrical only (9 pins at up to 326.8 ps at FF behind one BUFx24); B ECO grant +71.6 ps on estimated wires without Vt, its route stopped on DRT-1231",+16.5 (sign-off func at SS; stage check +14.9 func / +153.7 shift),0,+6.5 (sign-off at FF; stage check +6.6),0,0 router markers,5785 cells + 6001 SRAM

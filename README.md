@@ -10,7 +10,9 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 
 ![routed compact SPC](runs/spc_compact_final.png)
 
-**Release 1.1**, at commit 49795a9: the compact derivative signed off with the release's two levels. In a fresh clone of that commit with an empty build folder, one uninterrupted `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` built both outlines from RTL, each with its B ECO to GDS and the views of both revisions, and ended **SIGNOFF PASS** for all four levels with all 29 own checks passing (2 hours 47 minutes). The release's `spc` and `spc_b` ran with `--release`, which applied the release bars and checked their figures against release 1.0's record (18 of 18 each); the compact levels ran with `--record` and then passed `signoff run --release` against those figures. The figures below come from that run (runs/release_1_1.rst); they equal, to the last digit of sign-off's report, those of the earlier runs of the same build inputs, except the RTL simulator's run time. Commits after 49795a9 change no build input, only the records and this README.
+**Release 1.1**, at commit 49795a9: the compact derivative signed off with the release's two levels. In a fresh clone of that commit with an empty build folder, one uninterrupted `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` built both outlines from RTL, each with its B ECO to GDS and the views of both revisions, and ended **SIGNOFF PASS** for all four levels with all 29 own checks passing (2 hours 47 minutes). The release's `spc` and `spc_b` ran with `--release`, which applied the release bars and checked their figures against release 1.0's record (18 of 18 each); the compact levels ran with `--record` and then passed `signoff run --release` against those figures. The figures below come from that run (runs/release_1_1.rst); they equal, to the last digit of sign-off's report, those of the earlier runs of the same build inputs, except the RTL simulator's run time. Commits after 49795a9 add the fast grade and change shared build inputs: the SDC files read their figures from variables whose defaults are the release's, the flow scripts read the SDC through a setting, the B ECO script and the routed slew step gained steps that act only on a grant that misses or a pin over the slew limit, which the release's records do not show (its ECO grant kept +33.3 ps on estimated wires, the compact's +9.7 ps, and sign-off read no slew over the limit at any corner), and `make signoff` orders three layouts. The four released levels have not been rebuilt from these commits, so their figures stand for 49795a9 only.
+
+**Fast grade.** `spc_fast` is the frozen RTL implemented at 1.000 ns in the release's outline, with the release's pins copied from its global placement, and `spc_fast_b` is the same B ECO on its routed base. Its constraints set the grade's period, port budgets (361, 401 and 500 ps) and bounds and then read the release's SDC files, and its settings are in flow/spc_fast.tcl (`make CONFIG=spc_fast ...`). The trial on the clock-tree database found one failing class, the walker inputs into the write queue's parity (8 endpoints, -45.0 ps), which the stage's repair closed with 37 Vt swaps (runs/fast_trial.rst). The routed base and its B ECO needed three flow fixes, room for the B grant through the arbiter, a routed slew repair and a per-corner slew check (runs/fast_layout.rst). The fast grade is not signed off yet: the status below says what is open.
 
 ## Targets and results
 
@@ -49,6 +51,9 @@ Closed:
 - Release 1.1: one clean-clone `make signoff` of 49795a9 built and signed off all four levels, with `--release` on each (runs/release_1_1.rst), and `make model` passed at that commit. All four levels pass the whole sign-off run, and the release's two pass their record check unchanged. The compact die is 19,043.6 um2 at 1.7000 to 1 with every pin group on its edge, its register skew 29.9 ps at SS, and its B ECO adds 17 cells inside the bank-arbitration region. The own checks pass on each: scan shift through all 17 chains, the four-state reset check (RTL, shared by both outlines), the Vt mix, the floorplan and scan targets with each outline's figures, the power feed points on each grid's M9 straps, the stage check's stop on a tightened bound, the timing models against the flat block, and each check's rejection of a bad input.
 
 Open:
+- The fast grade, `spc_fast` and `spc_fast_b`: neither is signed off. runs/fast_layout.rst gives the state of the base and its ECO.
+- Release 1.2: `make signoff` for six levels is written (the fast grade's layout beside the first two lanes, at most two layouts at once) but has not been run, and the four released levels have not been rebuilt from the current commit.
+- CI's time with the fast grade's lane has not been measured on an idle machine. A clean-clone `CI=true HOME=<empty> .ci/run` of 4aa1b6e passed 16 of 16 (the fast grade's synthesis, floorplan and `signoff run --early` among them) in 46 minutes, niced beside two detailed routes, so it says nothing of the 20-minute aim.
 - Nothing of release 1.1. The items below are weaknesses that it ships with.
 
 Known weaknesses:
