@@ -7,6 +7,7 @@ proc route_edit {report} {
   set command "detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1"
   set log [file rootname $report].log
   if {![catch {tee -file $log $command} message]} {
+    check_route_markers $report
     return
   }
   set channel [open $log]
@@ -29,4 +30,20 @@ proc route_edit {report} {
     puts "route: DRT-1231 at $inst_name/$pin, net [$net getName] rerouted"
   }
   detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
+  check_route_markers $report
+}
+
+# An edit's route that ends with markers stops the stage, since the router
+# then stopped improving and sign-off's deck would read them.
+proc check_route_markers {report} {
+  if {![file exists $report]} {
+    error "the edit's route wrote no marker report $report"
+  }
+  set channel [open $report]
+  set markers [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  puts "route: $markers markers after the edit ($report)"
+  if {$markers} {
+    error "the edit's route ended with $markers markers"
+  }
 }
