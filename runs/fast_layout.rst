@@ -50,3 +50,24 @@ Placement read +8.6 ps with ideal clocks in its repair session, which carries th
     grant: eco mode=func corner=SS setup_ps=71.6 hold_ps=190.5
 
 against -66.7 ps on the first base. Its route then stopped on a DRT-1231 message in a form that the retry did not read, which is fixed. ``signoff run --record`` on this base failed only ``electrical``, the 9 FF pins above (setup +16.5 ps, hold +6.5 ps, power 66.8 mW at TT).
+
+Slew repair on the second base
+------------------------------
+
+The routed stage of 8ea3948 to 0c353ad was run on the second base by hand, in the order of the Makefile's recipe: ``flow/slew.tcl`` (its first pass found pins over the limit at FF only), ``flow/slew_repair.tcl`` and ``SLEW_FINAL=1 flow/slew.tcl``::
+
+    slew: pins over the limit at: FF
+    slew repair: BUFx4_ASAP7_75t_L drives 9 far loads of net57 at (85.5, 60.1)
+    slew repair: 1 buffers added at FF
+    slew repair: 2 nets rerouted
+    route: DRT-1231 at u_reconciler.g_group\[15\].u_group.match_mask\[9\]$_DFF_P_/SE, net net5175 rerouted
+    slew: pins over the limit at: no corner
+    modes: stage=6_final mode=func setup_SS_ps=14.6 hold_SS_ps=18.5 setup_FF_ps=202.8 hold_FF_ps=6.6
+    modes: stage=6_final mode=shift setup_SS_ps=153.3 hold_SS_ps=18.5 setup_FF_ps=526.7 hold_FF_ps=6.6
+
+The slew is repaired and timing holds, but the incremental route after the DRT-1231 retry stopped improving at 90 markers and ran out its iterations: 67 metal spacing, 12 end-of-line keep-out, 1 end-of-line spacing and 10 shorts, most of them between clock nets (``clk_regs``, ``clknet_0_clk_regs``, ``clknet_1_0_0_clk_regs``) and the rails on M1 and M2. The stage went on to its stage check, so ccea947 now stops an edit's route that ends with any marker. The cause of the markers was not found. The repair removes the fill of the whole die before its incremental route, and the retry reroutes the whole net of the pin that had no access (net5175), so both are candidates, and neither was tried apart.
+
+State
+-----
+
+Neither fast level is signed off. The best base is the second (9f65c22), which passes every sign-off check but the 9 FF slew pins, by at most 6.8 ps. Its slew repair left 90 router markers, and the B ECO on it, whose grant kept +71.6 ps on estimated wires, has not been routed since the DRT-1231 retry was fixed. Not run on the fast grade: the views, the own checks on the routed layouts (the pin comparison with the release passed on the placed database), ``make clock-report`` and ``make leakage``.

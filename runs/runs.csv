@@ -25,3 +25,4 @@ release_1_1,2026-12-24,"49795a9, fresh clone, one uninterrupted make signoff SIG
 fast_trial,2026-12-24,"764b368 flow (working tree of its files), make CONFIG=spc_fast cts, and the clock stage with its repair left out (scripts/cts_unrepaired.tcl)","4_cts: class table before and after the stage repair, both modes (runs/fast_trial.rst)","-45.0 walker parity before repair (8 endpoints); +4.5 after (stage check func at SS; +114.7 shift)",0,+10.0 (stage check at FF),not routed,not routed,5908 cells + 6001 SRAM
 fast_base1,2026-12-24,"764b368, make CONFIG=spc_fast gds, then signoff run --record (figures not kept) and the B ECO","6_final; signoff FAIL on electrical only (58 pins at up to 400.7 ps behind one 89-load buffer); B ECO stopped (queue count through a repair buffer, then grant -66.7 ps on estimated wires; -9.8 ps after 216 region Vt swaps)",+9.8 (sign-off func at SS; stage check +11.8 func / +150.5 shift),0,+9.2 (sign-off at FF),0,0 router markers,5789 cells + 6001 SRAM
 fast_base2,2026-12-24,"9f65c22 (region_reserve 1.2), make CONFIG=spc_fast gds; slew stage of 5b0fa86 by hand","6_final; signoff FAIL on electrical only (9 pins at up to 326.8 ps at FF behind one BUFx24); B ECO grant +71.6 ps on estimated wires without Vt, its route stopped on DRT-1231",+16.5 (sign-off func at SS; stage check +14.9 func / +153.7 shift),0,+6.5 (sign-off at FF; stage check +6.6),0,0 router markers,5785 cells + 6001 SRAM
+fast_slew_repair,2026-12-24,"8ea3948 to 0c353ad routed slew stage run by hand on fast_base2","slew repair at FF (1 BUFx4 for 9 far loads), DRT-1231 retry on net5175; incremental route ended with 90 markers; final slew pass clean at SS and FF",+14.6 (stage check func at SS; +153.3 shift),0,+6.6 (stage check at FF),0,90 router markers (clock nets against rails on M1 and M2),5785 cells + 6001 SRAM

@@ -51,9 +51,9 @@ Closed:
 - Release 1.1: one clean-clone `make signoff` of 49795a9 built and signed off all four levels, with `--release` on each (runs/release_1_1.rst), and `make model` passed at that commit. All four levels pass the whole sign-off run, and the release's two pass their record check unchanged. The compact die is 19,043.6 um2 at 1.7000 to 1 with every pin group on its edge, its register skew 29.9 ps at SS, and its B ECO adds 17 cells inside the bank-arbitration region. The own checks pass on each: scan shift through all 17 chains, the four-state reset check (RTL, shared by both outlines), the Vt mix, the floorplan and scan targets with each outline's figures, the power feed points on each grid's M9 straps, the stage check's stop on a tightened bound, the timing models against the flat block, and each check's rejection of a bad input.
 
 Open:
-- The fast grade, `spc_fast` and `spc_fast_b`: neither is signed off. runs/fast_layout.rst gives the state of the base and its ECO.
+- The fast grade, `spc_fast` and `spc_fast_b`: neither is signed off. The best base (9f65c22) passes every sign-off check but the slew of 9 pins at FF, by at most 6.8 ps. The routed slew repair fixed those pins, but its incremental route ended with 90 router markers, whose cause was not found, and the B ECO on that base, whose grant kept +71.6 ps on estimated wires, has not been routed since its DRT-1231 retry was fixed. The views, the own checks on the routed layouts, the clock report and leakage at SS of the fast grade have not been run (runs/fast_layout.rst).
 - Release 1.2: `make signoff` for six levels is written (the fast grade's layout beside the first two lanes, at most two layouts at once) but has not been run, and the four released levels have not been rebuilt from the current commit.
-- CI's time with the fast grade's lane has not been measured on an idle machine. A clean-clone `CI=true HOME=<empty> .ci/run` of 4aa1b6e passed 16 of 16 (the fast grade's synthesis, floorplan and `signoff run --early` among them) in 46 minutes, niced beside two detailed routes, so it says nothing of the 20-minute aim.
+- CI's time with the fast grade's lane was measured only on a loaded machine. A clean-clone `CI=true HOME=<empty> .ci/run` of 3ac3cd1 passed 16 of 16 (the fast grade's synthesis, floorplan and `signoff run --early` among them) in 20 min 41 s, niced beside a sign-off run and the fast grade's routed stage, so the 20-minute aim is neither shown met nor missed.
 - Nothing of release 1.1. The items below are weaknesses that it ships with.
 
 Known weaknesses:
