@@ -12,7 +12,7 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 
 **Release 1.1**, at commit 49795a9: the compact derivative signed off with the release's two levels. In a fresh clone of that commit with an empty build folder, one uninterrupted `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` built both outlines from RTL, each with its B ECO to GDS and the views of both revisions, and ended **SIGNOFF PASS** for all four levels with all 29 own checks passing (2 hours 47 minutes). The release's `spc` and `spc_b` ran with `--release`, which applied the release bars and checked their figures against release 1.0's record (18 of 18 each); the compact levels ran with `--record` and then passed `signoff run --release` against those figures. The figures below come from that run (runs/release_1_1.rst); they equal, to the last digit of sign-off's report, those of the earlier runs of the same build inputs, except the RTL simulator's run time. Commits after 49795a9 add the fast grade and change shared build inputs: the SDC files read their figures from variables whose defaults are the release's, the flow scripts read the SDC through a setting, the B ECO script and the routed slew step gained steps that act only on a grant that misses or a pin over the slew limit, which the release's records do not show (its ECO grant kept +33.3 ps on estimated wires, the compact's +9.7 ps, and sign-off read no slew over the limit at any corner), and `make signoff` orders three layouts. The four released levels have not been rebuilt from these commits, so their figures stand for 49795a9 only.
 
-**Fast grade.** `spc_fast` is the frozen RTL implemented at 1.000 ns in the release's outline, with the release's pins copied from its global placement, and `spc_fast_b` is the same B ECO on its routed base. Its constraints set the grade's period, port budgets (361, 401 and 500 ps) and bounds and then read the release's SDC files, and its settings are in flow/spc_fast.tcl (`make CONFIG=spc_fast ...`). The trial on the clock-tree database found one failing class, the walker inputs into the write queue's parity (8 endpoints, -45.0 ps), which the stage's repair closed with 37 Vt swaps (runs/fast_trial.rst). The routed base and its B ECO needed three flow fixes, room for the B grant through the arbiter, a routed slew repair and a per-corner slew check (runs/fast_layout.rst). The fast grade is not signed off yet: the status below says what is open.
+**Fast grade.** `spc_fast` is the frozen RTL implemented at 1.000 ns in the release's outline, with the release's pins copied from its global placement, and `spc_fast_b` is the same B ECO on its routed base. Its constraints set the grade's period, port budgets (361, 401 and 500 ps) and bounds and then read the release's SDC files, and its settings are in flow/spc_fast.tcl (`make CONFIG=spc_fast ...`). The trial on the clock-tree database found one failing class, the walker inputs into the write queue's parity (8 endpoints, -45.0 ps), which the stage's repair closed with 37 Vt swaps (runs/fast_trial.rst, flow of 764b368). The routed base and its B ECO needed three flow fixes, room for the B grant through the arbiter, a routed slew repair and a per-corner slew check (runs/fast_layout.rst). The fast grade is not signed off yet: the status below says what is open.
 
 ## Targets and results
 
@@ -95,7 +95,7 @@ Every flow target takes `CONFIG=spc` (the default, into build/spc/), `CONFIG=spc
 | `make eco-rtl` | the B revision's RTL: eco/spc_b.patch applied to a copy in build/spc_b/rtl |
 | `make eco-synth eco` | the B netlist from the patched RTL, and the B layout as an ECO on the routed base, into build/CONFIG_b/ |
 | `make views-all` | hand-off views of the base and its B revision, one corner a session, and the pin orders compared |
-| `make signoff` | both outlines rebuilt side by side, each with its B revision and views, then all four levels signed off and checked (hours, outside CI); `SIGNOFF_FLAGS=--record` records the compact levels' figures, and the release's are checked against theirs; `SIGNOFF_RELEASE=1` adds the release bars: `--release` on the release's levels, and a release run of each compact level after its recorded run |
+| `make signoff` | the three layouts (release, compact, fast grade), each with its B revision and views, then all six levels signed off and checked (hours, outside CI; written for six levels but not yet run so); `SIGNOFF_FLAGS=--record` records the compact and fast levels' figures, and the release's are checked against theirs; `SIGNOFF_RELEASE=1` adds the release bars: `--release` on the release's levels, and a release run of each compact and fast level after its recorded run |
 | `make check-views` | each timing model against the flat routed block (`check-views-b` for the B revision) |
 | `make clock-report` | insertion, skew and SRAM clock lead at SS, TT and FF, with sign-off's parasitics |
 | `make path-classes` | the endpoints that fail setup at SS by class, with the cell and wire delay of each class's worst path, on a stage's database in both modes (`CLASS_STAGE=4_cts` by default) |
