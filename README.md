@@ -95,7 +95,7 @@ Every flow target takes `CONFIG=spc` (the default, into build/spc/), `CONFIG=spc
 | `make eco-rtl` | the B revision's RTL: eco/spc_b.patch applied to a copy in build/spc_b/rtl |
 | `make eco-synth eco` | the B netlist from the patched RTL, and the B layout as an ECO on the routed base, into build/CONFIG_b/ |
 | `make views-all` | hand-off views of the base and its B revision, one corner a session, and the pin orders compared |
-| `make signoff` | the three layouts (release, compact, fast grade), each with its B revision and views, then all six levels signed off and checked (hours, outside CI; written for six levels but not yet run so); `SIGNOFF_FLAGS=--record` records the compact and fast levels' figures, and the release's are checked against theirs; `SIGNOFF_RELEASE=1` adds the release bars: `--release` on the release's levels, and a release run of each compact and fast level after its recorded run |
+| `make signoff` | the three layouts (release, compact, fast grade), each with its B revision and views, then all six levels signed off and checked (hours, outside CI; not yet run for six levels); `SIGNOFF_FLAGS=--record` records the compact and fast levels' figures, and the release's are checked against theirs; `SIGNOFF_RELEASE=1` adds the release bars: `--release` on the release's levels, and a release run of each compact and fast level after its recorded run |
 | `make check-views` | each timing model against the flat routed block (`check-views-b` for the B revision) |
 | `make clock-report` | insertion, skew and SRAM clock lead at SS, TT and FF, with sign-off's parasitics |
 | `make path-classes` | the endpoints that fail setup at SS by class, with the cell and wire delay of each class's worst path, on a stage's database in both modes (`CLASS_STAGE=4_cts` by default) |
