@@ -67,6 +67,8 @@ The routed stage of 8ea3948 to 0c353ad was run on the second base by hand, in th
 
 The slew is repaired and timing holds, but the incremental route after the DRT-1231 retry stopped improving at 90 markers and ran out its iterations: 67 metal spacing, 12 end-of-line keep-out, 1 end-of-line spacing and 10 shorts, most of them between clock nets (``clk_regs``, ``clknet_0_clk_regs``, ``clknet_1_0_0_clk_regs``) and the rails on M1 and M2. The stage went on to its stage check, so ccea947 now stops an edit's route that ends with any marker. The cause of the markers was not found. The repair removes the fill of the whole die before its incremental route, and the retry reroutes the whole net of the pin that had no access (net5175), so both are candidates, and neither was tried apart.
 
+``signoff run`` (without ``--record``) on the repaired database then passed ``electrical`` and 25 other checks, with no slew over the limit at any corner, and failed ``drc``, ``lvs`` and ``record``. The first two compared the database with the GDS of the unrepaired base, which the hand run did not write again (2,572 shapes and 568 cells differ), so they say nothing of the repair. ``record`` failed because no fast level has recorded figures yet.
+
 State
 -----
 

@@ -53,7 +53,7 @@ Closed:
 Open:
 - The fast grade, `spc_fast` and `spc_fast_b`: neither is signed off. The best base (9f65c22) passes every sign-off check but the slew of 9 pins at FF, by at most 6.8 ps. The routed slew repair fixed those pins, but its incremental route ended with 90 router markers, whose cause was not found, and the B ECO on that base, whose grant kept +71.6 ps on estimated wires, has not been routed since its DRT-1231 retry was fixed. The views, the own checks on the routed layouts, the clock report and leakage at SS of the fast grade have not been run (runs/fast_layout.rst).
 - Release 1.2: `make signoff` for six levels is written (the fast grade's layout beside the first two lanes, at most two layouts at once) but has not been run, and the four released levels have not been rebuilt from the current commit.
-- CI's time with the fast grade's lane was measured only on a loaded machine. A clean-clone `CI=true HOME=<empty> .ci/run` of 3ac3cd1 passed 16 of 16 (the fast grade's synthesis, floorplan and `signoff run --early` among them) in 20 min 41 s, niced beside a sign-off run and the fast grade's routed stage, so the 20-minute aim is neither shown met nor missed.
+- CI's time with the fast grade's lane was measured only on a loaded machine. Clean-clone `CI=true HOME=<empty> .ci/run` runs passed 16 of 16 (the fast grade's synthesis, floorplan and `signoff run --early` among them): 3ac3cd1 in 20 min 41 s, niced beside a sign-off run and the fast grade's routed stage, and ccea947 (whose later commits change only records and this README) in 20 min 27 s beside a sign-off run on eight cores. Both are just over the 20-minute aim, and neither ran on an idle machine.
 - Nothing of release 1.1. The items below are weaknesses that it ships with.
 
 Known weaknesses:
