@@ -200,6 +200,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
 reserve_region
+time_bypass
 
 # The scan inputs' hold counts from the register mean arrival, which moved by
 # up to 18 ps between the estimated and the extracted tree, and the first

@@ -71,6 +71,28 @@ proc reserve_region {} {
   puts [format "region reserve: %d arbiter cells derated by %.3f late" [llength $cells] [expr {1.05 * $region_reserve}]]
 }
 
+# TEST-MODE RESET BYPASS
+# Repair sessions leave test_mode free, so that the bypass gets repair, and
+# so time it against the functional reset bound. A grade whose shift SDC
+# bounds the bypass more loosely sets bypass_bound to that figure: paths
+# from the reset inputs then take it, and those into the synchronizers'
+# first stages, the only ones that the functional mode times, keep the
+# functional bound. The stage check and sign-off time each mode's SDC.
+proc time_bypass {} {
+  global bypass_bound
+  if {![info exists bypass_bound]} {
+    return
+  }
+  set firsts [get_cells {u_core_reset_sync.meta$_DFF_P_ u_ring_reset_sync.meta$_DFF_P_}]
+  if {[llength $firsts] != 2} {
+    error "bypass bound: [llength $firsts] of the 2 synchronizer first stages found"
+  }
+  set resets [get_ports {rst_n ring_rst_n}]
+  set_max_delay $bypass_bound -ignore_clock_latency -from $resets
+  set_max_delay $::reset_bound -ignore_clock_latency -from $resets -to $firsts
+  puts [format "bypass bound: reset inputs at %s ps, %s ps into the synchronizers" $bypass_bound $::reset_bound]
+}
+
 # PINS OF ANOTHER LAYOUT
 # Every signal pin takes the shapes, layers and status of the pin of the same
 # name in a reference database of the same outline. A port that the reference

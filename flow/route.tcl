@@ -25,6 +25,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
 reserve_region
+time_bypass
 
 # The scan inputs' hold counts from the register mean arrival, which moved by
 # up to 18 ps between the estimated and the extracted tree, and the first
@@ -33,7 +34,11 @@ set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports {scan_in[*]}]
 report_stage 5_global_route_first
 
 # REPAIR AFTER GLOBAL ROUTE
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# A grade may set route_slew_margin for the repair on the global route's
+# wires (flow/spc_fast.tcl); it then also repairs slew again after the timing
+# repair, whose buffer removal can merge loads onto one driver.
+set route_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : $slew_margin}]
+repair_design -slew_margin $route_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
@@ -41,6 +46,9 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100
 repair_hold
+if {[info exists route_slew_margin]} {
+  repair_design -slew_margin $route_margin -cap_margin $cap_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt
@@ -49,6 +57,24 @@ report_stage 5_global_route
 
 save_stage 5_global_route
 check_modes 5_global_route
+
+# SLEW ON THE GLOBAL ROUTE
+# Each corner in a session of its own, against the repair's target, so the
+# log shows whether any pin comes within the margin before detailed routing.
+if {[info exists route_slew_margin]} {
+  set target [expr {320.0 * (1.0 - $route_slew_margin / 100.0)}]
+  foreach corner {SS FF} {
+    exec env SLEW_CORNER=$corner SLEW_STAGE=5_global_route SLEW_LIMIT=$target \
+      openroad -no_init -exit flow/slew_check.tcl > $build_dir/logs/5_slew_check_$corner.log 2>@1
+    set channel [open $build_dir/logs/5_slew_check_$corner.log]
+    set line [regexp -inline -line {^slew: .*} [read $channel]]
+    close $channel
+    if {$line eq ""} {
+      error "the slew check at global route for $corner printed no result"
+    }
+    puts [lindex $line 0]
+  }
+}
 
 # FILL
 # Every row is filled before detailed routing, so the router sees the fill.

@@ -31,3 +31,20 @@ set setup_vt_margin 10
 # compact's grant. That path holds 577 ps of the arbiter's cells, so the base
 # is repaired with them read 20% slower.
 set region_reserve 1.2
+
+# TEST-MODE RESET BYPASS
+# The shift SDC bounds the bypass at the release's 1,111 ps
+# (constraints/spc_fast_shift.sdc), so the repair sessions time it there
+# rather than at the functional 1,000 ps (flow/lib.tcl, time_bypass).
+set bypass_bound 1111
+
+# SLEW ON THE GLOBAL ROUTE
+# The repair on the global route's wires aims 20% under the 320 ps limit, and
+# runs again after the timing repair (flow/route.tcl). On the second base the
+# extracted far-load slew of the nets that read 200 ps or more on those
+# wires, at either corner, came out up to 1.25 times the estimate (a BUFx24
+# with 123 loads: 284.9 ps estimated, 326.8 ps extracted at FF), and 320 /
+# 1.25 = 256 ps. On the first base the timing repair removed a buffer and
+# merged 89 loads onto one driver after the slew repair had run (347 ps on
+# the estimate at SS, 400.7 ps extracted).
+set route_slew_margin 20
