@@ -59,6 +59,7 @@ if {![string match 3_place* $stage]} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc_func
+puts "constraints: $sdc_func, period $::core_period ps, walker budget $::north_budget ps"
 
 # HELPERS
 proc ps {seconds} {
@@ -235,10 +236,10 @@ proc arrival {entry} {
 
 # LAUNCH AND CAPTURE CLOCKS
 regexp {\n\s*[-\d.]+\s+([-\d.]+)\s+[v^] input external delay} $text -> external
-set port_budget 555.0
+set port_budget [expr {double($::north_budget)}]
 set launch_clock [expr {$external - $port_budget}]
 regexp {\n\s*([-\d.]+)\s+[-\d.]+\s+clock uncertainty} $text -> uncertainty
-set period 1111.0
+set period [expr {double($::core_period)}]
 set capture_clock [expr {$required - $period - $uncertainty - [ps [dict get $check crpr]] + $setup}]
 set mean [mean_clock_arrival clk SS]
 set reference ""
