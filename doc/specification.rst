@@ -322,6 +322,8 @@ The release bounds the ``clk`` and ``ring_clk`` handshakes and the reset inputs 
      - 1,111 ps
      - In ``func`` the inputs reach only the first stage of each reset synchronizer and are bounded like any other asynchronous input. In ``shift`` the test-mode bypass carries them to the registers and the SRAM address pins, and the shift capture needs them settled within the 10 ns period less the 40% that the tester takes. The release's 1,111 ps is kept there, since no bound may be easier than the release's.
 
+The flow's repair sessions after the clock tree leave ``test_mode`` free, so that the bypass gets repair, and would then time it against the functional 1,000 ps. On the second fast base's clock-tree database that view had 805 reset endpoints within 120 ps of the bound and 16 failing, where none fails at 1,111 ps. The fast flow therefore gives the reset inputs the shift mode's 1,111 ps in those sessions (``bypass_bound``) and keeps 1,000 ps into the two synchronizers' first stages, which are the only endpoints that ``func`` times.
+
 The stage check's self-test (``make CONFIG=spc_fast check-modes-selftest``) tightens the shift reset bound from 1,111 to 900 ps and the check must then stop the clock stage. The fast layout's bypass into bank 12's SRAM address takes about 996 ps at the clock tree (+114.9 ps against 1,111 ps, runs/fast_trial.rst), so the release's tightened 1,000 ps would still pass.
 
 SRAM clock lead
@@ -343,6 +345,11 @@ Room for the B revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The B ECO puts four gates (about 155 ps) between the lookups' bank match and the arbiter's blocked terms, and only the region's cells may change after the base is routed. At 1.0 ns the first fast base left the ECO's grant 66.7 ps short on estimated wires, and 216 region cells swapped to SLVT brought it only to -9.8 ps (runs/fast_layout.rst). The fast flow's repair sessions therefore read the arbiter's cells 20% slower than the SDC does (``region_reserve`` 1.2), so every base path through the arbiter keeps room for the ECO's gates. The write queue's slot registers and head select stay beside the region. The stage check and sign-off time the SDC as written.
+
+Slew before routing
+~~~~~~~~~~~~~~~~~~~
+
+Both slew failures of the first two fast bases came from nets that the global route's repair had passed on estimated wires. We compared every net's worst load slew on the second base's global route with the same net after extraction, at SS and at FF in sessions of their own. Of the 205 nets at 200 ps or more on the estimate, the worst came out 1.25 times higher after extraction, and the net that failed (``net57``, a BUFx24 with 123 loads over 38.7 um) read 284.9 ps estimated and 326.8 ps extracted at FF. The fast grade's repair on the global route therefore aims 20% under the 320 ps limit (``route_slew_margin``), since 320 / 1.25 = 256 ps. On the first base the failing net had 38 loads and 118 ps at the clock tree, and the timing repair at global route then removed a buffer and merged 89 loads onto its driver, after the slew repair had run (347 ps on the estimate at SS, 400.7 ps extracted). The slew repair therefore runs again after the timing repair. The global route's slew is then reported against 256 ps at SS and at FF, each in a session of its own.
 
 Routed slew
 ~~~~~~~~~~~
