@@ -106,6 +106,6 @@ Every flow target takes `CONFIG=spc` (the default, into build/spc/), `CONFIG=spc
 | `make ci` | the CI run: sign-off's function checks on both revisions, both outlines' flows through global placement beside each other with their checks, `signoff run --early` on each and on the fast grade's floorplan, the compact's outline goal and the own checks |
 | `make model` | the Murphi models (outside CI) |
 
-Measurement scripts: `scripts/cts_unrepaired.tcl` (the clock stage without its timing repair, for a trial's class table), `scripts/region_budget.tcl` (cell area by region and tracks at the array's cuts), `scripts/congestion_map.tcl` with `scripts/congestion_image.py` (global-route map), `scripts/path_stages.tcl` (one path stage by stage).
+Measurement scripts: `scripts/cts_unrepaired.tcl` (the clock stage without its timing repair, for a trial's class table), `scripts/region_budget.tcl` (cell area by region and tracks at the array's cuts), `scripts/congestion_map.tcl` with `scripts/congestion_image.py` (global-route map), `scripts/path_stages.tcl` (one path stage by stage), `scripts/net_slew.tcl` with `scripts/slew_ratio.py` (each net's worst load slew on a stage's estimate against extraction).
 
 The test command is `make ci`, which `.ci/run` calls.
