@@ -102,12 +102,16 @@ eco-timing: $(SPC_B)/6_final.odb
 # The bank-arbitration region of the base and of the B layout, spares and
 # new cells marked.
 ECO_WINDOW := 43,42,68,75
+ECO_IMAGE := runs/eco_b_region
+ifneq ($(CONFIG),spc)
+ECO_IMAGE := runs/$(CONFIG)_eco_b_region
+endif
 
 .PHONY: image-eco
-image-eco: runs/eco_b_region_base.png runs/eco_b_region_eco.png
+image-eco: $(ECO_IMAGE)_base.png $(ECO_IMAGE)_eco.png
 
-runs/eco_b_region_base.png: $(BUILD)/6_final.odb flow/image.py
+$(ECO_IMAGE)_base.png: $(BUILD)/6_final.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(BUILD)/6_final.def $@ $(ECO_WINDOW) spare_
 
-runs/eco_b_region_eco.png: $(SPC_B)/6_final.odb flow/image.py
+$(ECO_IMAGE)_eco.png: $(SPC_B)/6_final.odb flow/image.py
 	$(PYTHON_EXE) flow/image.py $(SPC_B)/6_final.def $@ $(ECO_WINDOW) eco_b_,spare_
