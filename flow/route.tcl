@@ -35,8 +35,7 @@ report_stage 5_global_route_first
 
 # REPAIR AFTER GLOBAL ROUTE
 # A grade may set route_slew_margin for the repair on the global route's
-# wires (flow/spc_fast.tcl); it then also repairs slew again after the timing
-# repair, whose buffer removal can merge loads onto one driver.
+# wires (flow/spc_fast.tcl).
 set route_margin [expr {[info exists route_slew_margin] ? $route_slew_margin : $slew_margin}]
 repair_design -slew_margin $route_margin -cap_margin $cap_margin
 global_route -start_incremental
@@ -46,13 +45,39 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -repair_tns 100
 repair_hold
-if {[info exists route_slew_margin]} {
-  repair_design -slew_margin $route_margin -cap_margin $cap_margin
-}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt
 estimate_parasitics -global_routing
+
+# SLEW ON THE FINAL GLOBAL ROUTE
+# With route_slew_margin the slew is repaired again on the last global route,
+# in rounds until the repair changes nothing. The timing repair's buffer
+# removal can merge loads onto one driver, and an incremental route can
+# lengthen a net whose cells were legalized: on the third fast base a BUFx24
+# with 123 loads read 287 ps at FF after the last route, where a fresh
+# repair on that route buffers it to 138 ps.
+proc cell_list {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {list [$inst getName] [[$inst getMaster] getName]}]
+}
+if {[info exists route_slew_margin]} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set before [cell_list]
+    repair_design -slew_margin $route_margin -cap_margin $cap_margin
+    if {[cell_list] eq $before} {
+      puts "slew rounds: round $round changed nothing"
+      break
+    }
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_congestion_slew_$round.rpt
+    estimate_parasitics -global_routing
+    puts "slew rounds: round $round repaired"
+  }
+  if {$round > 3} {
+    puts "slew rounds: the third round still repaired"
+  }
+}
 report_stage 5_global_route
 
 save_stage 5_global_route
