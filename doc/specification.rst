@@ -349,7 +349,7 @@ The B ECO puts four gates (about 155 ps) between the lookups' bank match and the
 Slew before routing
 ~~~~~~~~~~~~~~~~~~~
 
-Both slew failures of the first two fast bases came from nets that the global route's repair had passed on estimated wires. We compared every net's worst load slew on the second base's global route with the same net after extraction, at SS and at FF in sessions of their own. Of the 207 nets at 200 ps or more on the estimate, the worst came out 1.25 times higher after extraction, and the net that failed (``net57``, a BUFx24 with 123 loads over 38.7 um) read 284.9 ps estimated and 326.8 ps extracted at FF. The fast grade's repair on the global route therefore aims 20% under the 320 ps limit (``route_slew_margin``), since 320 / 1.25 = 256 ps. On the first base the failing net had 38 loads and 118 ps at the clock tree, and the timing repair at global route then removed a buffer and merged 89 loads onto its driver, after the slew repair had run (347 ps on the estimate at SS, 400.7 ps extracted). The slew repair therefore runs again after the timing repair. The global route's slew is then reported against 256 ps at SS and at FF, each in a session of its own.
+Both slew failures of the first two fast bases came from nets that the global route's repair had passed on estimated wires. We compared every net's worst load slew on the second base's global route with the same net after extraction, at SS and at FF in sessions of their own. Of the 207 nets at 200 ps or more on the estimate, the worst came out 1.25 times higher after extraction, and the net that failed (``net57``, a BUFx24 with 123 loads over 38.7 um) read 284.9 ps estimated and 326.8 ps extracted at FF. The fast grade's repair on the global route therefore aims 20% under the 320 ps limit (``route_slew_margin``), since 320 / 1.25 = 256 ps. On the first base the failing net had 38 loads and 118 ps at the clock tree, and the timing repair at global route then removed a buffer and merged 89 loads onto its driver, after the slew repair had run (347 ps on the estimate at SS, 400.7 ps extracted). On the third base the repair that followed the timing repair still left ``net57`` at 287 ps at FF, because the last incremental route came after it and lengthened the net. The fast grade therefore repairs slew on the last global route in rounds, each followed by an incremental route, until a round changes nothing. The global route's slew is then reported against 256 ps at SS and at FF, each in a session of its own.
 
 Routed slew
 ~~~~~~~~~~~
