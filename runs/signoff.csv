@@ -63,3 +63,19 @@ spc_compact_b,setup_slack_ns,0.012524
 spc_compact_b,synth_cells,42663
 spc_compact_b,timed_endpoints,24990
 spc_compact_b,wire_length_um,364397
+spc_fast,bench_lookup_latency_cycles,5
+spc_fast,bench_lookups_per_cycle,3
+spc_fast,bench_walker_writes_per_cycle,1
+spc_fast,cell_area_um2,5789
+spc_fast,core_area_um2,21786.5
+spc_fast,die_area_um2,23128.3
+spc_fast,excepted_endpoints,3502
+spc_fast,exceptions,10
+spc_fast,hold_slack_ns,0.007969
+spc_fast,max_delays_ns,2.111
+spc_fast,period_ns,1
+spc_fast,power_mw,66.7814
+spc_fast,setup_slack_ns,0.022456
+spc_fast,synth_cells,42582
+spc_fast,timed_endpoints,24984
+spc_fast,wire_length_um,351903
