@@ -22,19 +22,19 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
 # SETUP ON EXTRACTED WIRES
-# As in flow/slew.tcl, where setup_vt_margin is set, but only the cells that
-# the ECO may change (the arbiter's, the spares and its own) take their SLVT
-# twin, in a fresh copy of the routed database.
-if {[info exists setup_vt_margin]} {
-  read_spef $build_dir/6_final.spef
-  set ::clock_tree_built 1
-  read_sdc $sdc_func
+# As in flow/slew.tcl, where setup_vt_margin is set: the cells that the ECO
+# may change (the arbiter's, the spares and its own) take their SLVT twin
+# first. Where the design still fails, the other logic cells of the failing
+# paths take theirs in place, those on the most failing paths first. None of them moves, so the routing
+# and the placement stay as they are. The swaps go into a fresh copy of the
+# routed database.
+proc vt_rounds {pattern margin} {
   set db [ord::get_db]
   set swaps {}
   for {set round 0} {$round < 4} {incr round} {
     puts [format "setup: round %d, worst %.1f ps at SS" $round [worst_slack -max -corner SS]]
     set swapped_now 0
-    foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_vt_margin] {
+    foreach end [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
       foreach pin [[$end path] pins] {
         if {[$pin is_top_level_port]} {
           continue
@@ -42,7 +42,7 @@ if {[info exists setup_vt_margin]} {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(u_bank_arbiter/|eco_b_|spare_)} $name] || [regexp {^(SDF|DFF|ICG)} $master]
+        if {![regexp $pattern $name] || [regexp {^(SDF|DFF|ICG|fakeram)} $master]
             || ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
           continue
         }
@@ -55,7 +55,61 @@ if {[info exists setup_vt_margin]} {
       break
     }
   }
+  return $swaps
+}
+
+# The failing paths after the ECO share the grant's stem, so the cells on
+# the most failing paths go first, a few a round.
+proc stem_rounds {pattern} {
+  set db [ord::get_db]
+  set swaps {}
+  for {set round 0} {$round < 40} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $ends]} {
+      break
+    }
+    set counts {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {![regexp $pattern [$inst getName]] || [regexp {^(SDF|DFF|ICG|fakeram)} $master]
+            || ![regexp {_ASAP7_75t_(L|R)$} $master]} {
+          continue
+        }
+        dict incr counts [$inst getName]
+      }
+    }
+    if {![dict size $counts]} {
+      break
+    }
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing $counts]
+    puts [format "setup: round %d, worst %.1f ps at SS, %d failing endpoints" $round [worst_slack -max -corner SS] [llength $ends]]
+    foreach {name count} [lrange $ranked 0 7] {
+      set inst [[ord::get_db_block] findInst $name]
+      regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin
+      puts "setup: $name [[$inst getMaster] getName] to $twin, on $count failing paths"
+      $inst swapMaster [$db findMaster $twin]
+      dict set swaps $name $twin
+    }
+  }
+  return $swaps
+}
+
+if {[info exists setup_vt_margin]} {
+  read_spef $build_dir/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $sdc_func
+  set swaps [vt_rounds {^(u_bank_arbiter/|eco_b_|spare_)} $setup_vt_margin]
   puts [format "setup: %d cells of the region swapped to SLVT, worst %.1f ps at SS" [dict size $swaps] [worst_slack -max -corner SS]]
+  if {[worst_slack -max -corner SS] < 0} {
+    set outside [stem_rounds {^(?!u_bank_arbiter/|eco_b_|spare_)}]
+    puts [format "setup: %d cells outside the region swapped to SLVT in place, worst %.1f ps at SS" [dict size $outside] [worst_slack -max -corner SS]]
+    set swaps [dict merge $swaps $outside]
+  }
   set routed [odb::dbDatabase_create]
   odb::read_db $routed $build_dir/6_final.odb
   set routed_block [[$routed getChip] getBlock]
