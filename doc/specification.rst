@@ -344,7 +344,9 @@ SLVT may take 28% of the instances. The flow plans for at most 20% and stops a s
 Room for the B revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The B ECO puts four gates (about 155 ps) between the lookups' bank match and the arbiter's blocked terms, and only the region's cells may change after the base is routed. At 1.0 ns the first fast base left the ECO's grant 66.7 ps short on estimated wires, and 216 region cells swapped to SLVT brought it only to -9.8 ps (runs/fast_layout.rst). The fast flow's repair sessions therefore read the arbiter's cells 20% slower than the SDC does (``region_reserve`` 1.2), so every base path through the arbiter keeps room for the ECO's gates. The write queue's slot registers and head select stay beside the region. The stage check and sign-off time the SDC as written.
+The B ECO puts four gates (about 155 ps) between the lookups' bank match and the arbiter's blocked terms, and only the region's cells may be added, moved or resized after the base is routed. At 1.0 ns the first fast base left the ECO's grant 66.7 ps short on estimated wires, and 216 region cells swapped to SLVT brought it only to -9.8 ps (runs/fast_layout.rst). The fast flow's repair sessions therefore read the arbiter's cells 20% slower than the SDC does (``region_reserve`` 1.2), so every base path through the arbiter keeps room for the ECO's gates. The write queue's slot registers and head select stay beside the region. The stage check and sign-off time the SDC as written.
+
+The new grant also drives the write queue's entry vectors, through the grant buffers and the base's repair buffers behind them, and that path has few region cells. On the third fast base the routed ECO read -27.9 ps there after its region cells had taken their SLVT twin. Where the region leaves the routed ECO failing, the cells that the most failing paths share therefore take their SLVT twin in place, a few a round (``flow/eco_check.tcl``). None of them moves, so the placement and the routing outside the region stay as the base's. On that base 4 cells outside the region were swapped.
 
 Slew before routing
 ~~~~~~~~~~~~~~~~~~~

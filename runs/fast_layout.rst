@@ -69,6 +69,92 @@ The slew is repaired and timing holds, but the incremental route after the DRT-1
 
 ``signoff run`` (without ``--record``) on the repaired database then passed ``electrical`` and 25 other checks, with no slew over the limit at any corner, and failed ``drc``, ``lvs`` and ``record``. The first two compared the database with the GDS of the unrepaired base, which the hand run did not write again (2,572 shapes and 568 cells differ), so they say nothing of the repair. ``record`` failed because no fast level has recorded figures yet.
 
+Third base
+----------
+
+The third base puts the fixes at the cause of both slew failures before routing, and times the reset bypass at its own bound in the repair sessions (doc/specification.rst, "Bounds in the SDC" and "Slew before routing").
+
+Slew at its cause
+~~~~~~~~~~~~~~~~~
+
+We compared every net's worst load slew on the second base's global route with the same net after extraction, each corner in a session of its own (``scripts/net_slew.tcl``, ``scripts/slew_ratio.py``)::
+
+    nets compared: 42238, at 200 ps or more on the estimate: 207
+    worst ratio of extracted to estimated slew there: 1.251
+      net57     123 loads   38.7 um  estimate  284.9  extracted  326.8
+      net3475    64 loads   83.7 um  estimate  251.2  extracted  297.4
+    margin  target  nets over it  worst extracted among the rest
+       10%     288             0   326.8
+       15%     272             7   297.4
+       20%     256            17   297.4
+       25%     240            38   258.5
+
+``net57`` passed the repair at 10% and failed after extraction. The first base's failing net was a different case: at the clock tree it had 38 loads and 118 ps, and the timing repair at global route removed the buffer ``place3480`` behind it after the slew repair had run, which left 89 loads on one BUFx5 at 347 ps on the estimate. The fast grade therefore sets ``route_slew_margin`` 20 for the repair on the global route (320 / 1.25 = 256 ps) and repairs slew again after the timing repair.
+
+The first route stage of the third base (1e47411) still left ``net57`` at 270.4 ps at SS and 287.1 ps at FF on the last global route, 61 pins over 256 ps at FF. The repair after the timing repair had run before the last incremental route, and that route lengthened the net. A fresh session in the stage's state on that route found the one violation and buffered it to 137.9 ps. The run was stopped in detailed routing, and 78197a4 repairs in rounds on the last global route until a round changes nothing::
+
+    [INFO RSZ-0034] Found 18 slew violations.
+    [INFO RSZ-0038] Inserted 24 buffers in 13 nets.
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 7 buffers in 5 nets.
+    slew rounds: round 1 repaired
+    slew rounds: round 2 changed nothing
+    slew: 0 pins over 256.0 ps at SS on the global route's estimated wires, worst 255.6 ps at u_reconciler.g_group[5].u_group.match_mask[1]$_DFF_P_/SI
+    slew: 0 pins over 256.0 ps at FF on the global route's estimated wires, worst 221.6 ps at place3738/A
+
+The worst estimate at SS is a scan flop's QN net at 255.6 ps, which the repair brought just under the target. After extraction the worst pin read 291.8 ps at SS and 278.6 ps at FF, so the routed slew repair did not fire::
+
+    slew: 0 drivers swapped to SLVT
+    slew: pins over the limit at: no corner
+
+Reset bypass in the repair sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement is the same as the second base's to the digit (+8.6 ps, 44,723 cells), since it times the functional mode with ``test_mode`` held at 0. The clock stage is the first that differs, and its repair with the bypass at 1,111 ps did less work:
+
+============================  ===============  ===============
+clock stage repair            second base      third base
+============================  ===============  ===============
+setup endpoints to repair     487              174
+cells resized (to SLVT)       80 (60)          63 (47)
+buffers removed               2                0
+hold buffers                  632 + 72         632 + 72
+stage check, func / shift     +0.6 / +116.7    +0.6 / +21.3
+============================  ===============  ===============
+
+The shift mode keeps +21.3 ps against its 1,111 ps bound, which is what the repair no longer pays for.
+
+Routing and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+``make CONFIG=spc_fast gds`` with the build inputs of 78197a4, 8 threads on cores 7 to 14. Global route had no overflow (M2 38.1%, M3 34.3%, M4 25.9% used), and detailed routing ended with no violation after its fourth iteration (45 min 48 s, 20.6 GB peak). The routed Vt step swapped 14 cells to SLVT.
+
+==================  ==============  ===============  ==========
+stage               func setup SS   shift setup SS   hold FF
+==================  ==============  ===============  ==========
+clock tree          +0.6 ps         +21.3 ps         +10.1 ps
+global route        +0.7 ps         +9.6 ps          +10.1 ps
+routed, Vt step     +20.0 ps        +41.6 ps         +7.5 ps
+==================  ==============  ===============  ==========
+
+``signoff run signoff/spc_fast.toml --record`` then passed (28 passed, 27 minutes on 7 threads)::
+
+    PASS  electrical   13 of 13 items passed, 615 s
+    PASS  slack        36 of 36 items passed, 620 s
+    SIGNOFF PASS spc_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +22.5 ps in ``func`` and +44.1 ps in ``shift`` at SS, hold +8.0 ps at FF and +16.2 ps at TT, slew at most 291.8 ps, static drop 1.13% on VDD and 0.86% on VSS, and 66.8 mW at TT on the workload. The own checks passed on the routed base: scan shift through all 17 chains (4,438 bits), the Vt mix (221 SLVT of 47,472 cells, 0.47%), the floorplan and scan targets with the pins against the release's, the power feed points on the M9 straps, the stage check's self-test (the clock stage fails in ``shift`` at a 900 ps reset bound), the timing models against the flat block at SS, TT and FF, and each check's rejection of a bad input. ``make clock-report`` with sign-off's SPEF read:
+
+=======  ==============  =================  ===================
+corner   register skew   SRAM lead          clock pin slew
+=======  ==============  =================  ===================
+SS       51.9 ps         81.3 to 97.1 ps    26.6 / 53.2 ps
+TT       38.7 ps         56.2 to 69.5 ps    20.0 / 36.1 ps
+FF       31.4 ps         42.4 to 54.0 ps    17.7 / 27.1 ps
+=======  ==============  =================  ===================
+
+(clock pin slew at registers / SRAMs). ``make leakage`` reads 2.503 mW at SS, 2.062 mW of it in the SRAMs, against the release's 2.497 mW.
+
 State
 -----
 
