@@ -289,26 +289,65 @@ proc repeats_into {inst group} {
   return 1
 }
 
-set blocked_loads {}
-foreach iterm [$queue_nonzero getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && $inst ne $old_grant} {
+# The queue count can also reach some blocked terms through an arbiter
+# buffer that feeds the old AND as well: on the third fast base the AND and 9
+# terms read a BUFx12f copy and the other 7 its source. The terms behind such
+# a buffer move one by one, and the buffer keeps the AND.
+proc reaches {inst target} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {$other eq $target || ([family $other] eq "BUF" && [reaches $other $target])} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc blocked_terms {net} {
+  global old_grant group
+  set terms {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $old_grant} {
+      continue
+    }
+    if {[family $inst] eq "BUF" && [reaches $inst $old_grant]} {
+      set terms [concat $terms [blocked_terms [[$inst findITerm [lindex [output_pins $inst] 0]] getNet]]]
+      continue
+    }
     if {[$inst getGroup] ne $group} {
       if {![repeats_into $inst $group]} {
         error "the queue count drives [$inst getName] outside the arbiter"
       }
       puts "eco: [$inst getName] repeats the queue count into the arbiter and takes the grant"
     }
-    lappend blocked_loads $iterm
+    lappend terms $iterm
   }
+  return $terms
 }
+
+set queue_source $queue_nonzero
+while {[set source [driver $queue_source]] ne ""} {
+  set inst [$source getInst]
+  if {[family $inst] ne "BUF" || [$inst getGroup] ne $group} {
+    break
+  }
+  set queue_source [pin_net $inst A]
+}
+set blocked_loads [blocked_terms $queue_source]
+set blocked_nets [lsort -unique [lmap iterm $blocked_loads {$iterm getNet}]]
 set blocked_grant [gate OA31x2 write_grant_blocked [list A1 $yield_0 A2 $yield_1 A3 $yield_2 B1 $pending]]
 foreach iterm $blocked_loads {
   $iterm disconnect
   $iterm connect $blocked_grant
 }
-lappend touched $queue_nonzero
-puts "eco: [llength $blocked_loads] blocked terms moved from [$queue_nonzero getName] to the grant"
+lappend touched {*}$blocked_nets
+puts "eco: [llength $blocked_loads] blocked terms moved from [$queue_source getName] and its buffers to the grant"
 
 # REFUSAL COUNTER
 # Cleared by reset or a grant, counts up while the head is pending.

@@ -70,6 +70,7 @@ proc stem_rounds {pattern} {
     }
     set counts {}
     foreach end $ends {
+      set on_path {}
       foreach pin [[$end path] pins] {
         if {[$pin is_top_level_port]} {
           continue
@@ -80,7 +81,10 @@ proc stem_rounds {pattern} {
             || ![regexp {_ASAP7_75t_(L|R)$} $master]} {
           continue
         }
-        dict incr counts [$inst getName]
+        dict set on_path [$inst getName] 1
+      }
+      foreach name [dict keys $on_path] {
+        dict incr counts $name
       }
     }
     if {![dict size $counts]} {
