@@ -155,7 +155,62 @@ FF       31.4 ps         42.4 to 54.0 ps    17.7 / 27.1 ps
 
 (clock pin slew at registers / SRAMs). ``make leakage`` reads 2.503 mW at SS, 2.062 mW of it in the SRAMs, against the release's 2.497 mW.
 
+B ECO on the third base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make CONFIG=spc_fast eco`` on the third base. The ECO's edit kept the grant on estimated wires only after its Vt step on the region's cells, and the edit route ended with no marker and no DRT-1231::
+
+    grant: base mode=func corner=SS setup_ps=87.9 hold_ps=258.4
+    grant: eco mode=func corner=SS setup_ps=-31.6 hold_ps=189.0
+    eco: 16 region cells swapped to SLVT on the grant, grant setup_ps=17.2 at SS
+    route: 0 markers after the edit (build/spc_fast_b/reports/6_eco_route_drc.rpt)
+
+The check on the extracted wires then read -27.9 ps at SS after 15 more region cells took their SLVT twin. The failing paths are not the arbiter's: the new grant drives the write queue's entry vectors through the grant buffers, the base's ``load_slew57`` and the split buffer that the slew rounds put behind it, and those paths hold only the grant buffers of the region. Swapping every cell on the failing paths took 243 cells and left hold at FF at 6.1 ps. The cells that the most failing paths share took 4 cells, all on the stem shared by the 114 failing endpoints (``flow/eco_check.tcl``)::
+
+    setup: load_slew6099 BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_SL
+    setup: load_slew57 BUFx24_ASAP7_75t_R to BUFx24_ASAP7_75t_SL
+    setup: place4168 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+    setup: _40335_ INVx1_ASAP7_75t_L to INVx1_ASAP7_75t_SL
+    setup: 4 cells outside the region swapped to SLVT in place, worst 13.4 ps at SS
+    modes: stage=6_final mode=func setup_SS_ps=13.4 hold_SS_ps=30.0 setup_FF_ps=200.0 hold_FF_ps=7.2
+
+None of them moves, so the placement and the routing outside the region stay as the base's. ``signoff run --record`` on that ECO then failed ``equiv``, ``rtl``, ``gatesim`` and ``frozen``::
+
+    fail registers: 106 of 5778 registers' next states differ from the synthesised netlist: g_bank[0].u_bank.u_clock_gate.u_icg, ...
+    fail macros: 63 of 720 macro inputs differ from the synthesised netlist: g_bank[9].u_bank.u_sram.u_macro/addr_in[0], ...
+    fail final/test=bypass,revision=b,period_ns=1.0: ... result0_code: expected 1, seen 3
+    fail listed: 1 frozen.except names that match no change: spare_*
+
+The ECO had moved 9 of the 16 blocked terms (banks 0, 7, 9, 11, 13, 14 and 15 differed). On this base the old grant AND and 9 terms read a BUFx12f copy of the queue count (``u_bank_arbiter/_0212_``), and the other 7 read its source (``_0211_``), which the script never looked at. It now walks back through the arbiter's buffers to the source and moves every blocked term, leaving the buffer to the AND::
+
+    eco: 16 blocked terms moved from u_bank_arbiter/_0211_ and its buffers to the grant
+
+No spare moves on this base, so ``spc_fast_b`` no longer excepts ``spare_*`` from the frozen placement. The first B run's figures were not kept in runs/signoff.csv.
+
+``make CONFIG=spc_fast eco`` of 14c7c51 then read::
+
+    eco: 16 blocked terms moved from u_bank_arbiter/_0211_ and its buffers to the grant
+    eco: 17 cells added, 15 spares taken, 0 tie cells removed
+    route: 0 markers after the edit (build/spc_fast_b/reports/6_eco_route_drc.rpt)
+    setup: 26 cells of the region swapped to SLVT, worst -27.0 ps at SS
+    setup: 4 cells outside the region swapped to SLVT in place, worst 13.8 ps at SS
+    modes: stage=6_final mode=func setup_SS_ps=13.8 hold_SS_ps=30.0 setup_FF_ps=200.0 hold_FF_ps=7.2
+
+and ``signoff run signoff/spc_fast_b.toml --record`` passed::
+
+    PASS  frozen       7 of 7 items passed, 173 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  gatesim      24 of 24 items passed, 950 s
+    SIGNOFF PASS spc_fast_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +13.8 ps in ``func`` and +41.4 ps in ``shift`` at SS, hold +7.7 ps at FF, 17 cells added, 37 resized, 2 moved (in the region), 218 nets rerouted, and 66.8 mW. Its own checks passed: scan shift through all 17 chains, the Vt mix (267 SLVT of 47,489 cells, 0.56%), the floorplan and scan targets, the timing models against the flat block at SS, TT and FF, and the pin order equal to the base's.
+
 State
 -----
 
-Neither fast level is signed off. The best base is the second (9f65c22), which passes every sign-off check but the 9 FF slew pins, by at most 6.8 ps. Its slew repair left 90 router markers, and the B ECO on it, whose grant kept +71.6 ps on estimated wires, has not been routed since the DRT-1231 retry was fixed. Not run on the fast grade: the views, the own checks on the routed layouts (the pin comparison with the release passed on the placed database), ``make clock-report`` and ``make leakage``.
+Both fast levels pass the whole sign-off run at 1.000 ns, ``spc_fast`` on the build of 78197a4 and ``spc_fast_b`` on the ECO of 14c7c51, with their own checks. Neither comes from a clean-clone ``make signoff`` yet, which release 1.2 is to be.
+
+Edit route
+~~~~~~~~~~
+
+Neither edit route on the third base met DRT-1231 or ended with a marker, and the slew repair did not fire. The 90 markers of the second base's slew repair were traced on copies of that base. Removing fill only around the new buffer changed nothing (the router's counts matched the whole-die run step for step), and a new session that rerouted the whole net of the pin without access ended with none. The markers came from the retry's second detailed route in the same session, which opens from the stopped run's state ("Completing 10% with 90 violations" before any work of its own) and kept those 90 to the end. The DRT-1231 itself came up on that base even with no edit and no fill removed. Every edit's route now runs in sessions of its own (``flow/route_session.tcl``): on a copy of the second base the slew repair met DRT-1231 in its first session, and the second session routed to no marker in 26 minutes (17.5 GB peak), with no pin over 320 ps after extraction (297.4 ps at SS). This was added after both fast levels were built, and no ``make`` run has used it yet.

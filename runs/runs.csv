@@ -26,3 +26,8 @@ fast_trial,2026-12-24,"764b368 flow (working tree of its files), make CONFIG=spc
 fast_base1,2026-12-24,"764b368, make CONFIG=spc_fast gds, then signoff run --record (figures not kept) and the B ECO","6_final; signoff FAIL on electrical only (58 pins at up to 400.7 ps behind one 89-load buffer); B ECO stopped (queue count through a repair buffer, then grant -66.7 ps on estimated wires; -9.8 ps after 216 region Vt swaps)",+9.8 (sign-off func at SS; stage check +11.8 func / +150.5 shift),0,+9.2 (sign-off at FF),0,0 router markers,5789 cells + 6001 SRAM
 fast_base2,2026-12-24,"9f65c22 (region_reserve 1.2), make CONFIG=spc_fast gds; slew stage of 5b0fa86 by hand","6_final; signoff FAIL on electrical only (9 pins at up to 326.8 ps at FF behind one BUFx24); B ECO grant +71.6 ps on estimated wires without Vt, its route stopped on DRT-1231",+16.5 (sign-off func at SS; stage check +14.9 func / +153.7 shift),0,+6.5 (sign-off at FF; stage check +6.6),0,0 router markers,5785 cells + 6001 SRAM
 fast_slew_repair,2026-12-24,"8ea3948 to 0c353ad routed slew stage run by hand on fast_base2","slew repair at FF (1 BUFx4 for 9 far loads), DRT-1231 retry on net5175; incremental route ended with 90 markers; final slew pass clean at SS and FF",+14.6 (stage check func at SS; +153.3 shift),0,+6.6 (stage check at FF),0,90 router markers (clock nets against rails on M1 and M2),5785 cells + 6001 SRAM
+fast_base3_first_route,2026-12-24,"1e47411, make CONFIG=spc_fast gds (stopped in detailed routing)","5_global_route; 61 pins over the 256 ps slew target at FF (net57, 287.1 ps), run stopped and the slew rounds added",+0.7 (stage check func at SS; +9.6 shift),0,+10.1 (stage check at FF),0,not routed,5912 cells + 6001 SRAM
+fast_base3,2026-12-24,"build inputs of 78197a4, make CONFIG=spc_fast gds, then signoff run --record","6_final; SIGNOFF PASS (28 passed); no slew repair needed (worst 291.8 ps at SS); own checks pass",+22.5 (sign-off func at SS; +44.1 shift),0,+8.0 (sign-off at FF),0,0 router markers,5789 cells + 6001 SRAM
+fast_eco3_first,2026-12-24,"build inputs of 78197a4, make CONFIG=spc_fast eco","6_final of spc_fast_b routed clean; ECO check FAIL func at SS (-27.9 ps after 15 region cells to SLVT)",-27.9 (ECO check func at SS; +44.2 shift),0,+7.2 (ECO check at FF),0,0 router markers,not kept
+fast_eco3_vt,2026-12-24,"d3550eb (Vt step outside the region), make CONFIG=spc_fast eco, then signoff run --record (figures not kept)","6_final of spc_fast_b; ECO check PASS (+13.4 ps after 4 cells outside the region to SLVT); signoff FAIL on equiv, rtl, gatesim (7 of 16 blocked terms not moved) and frozen (spare_* matched no change)",+13.4 (ECO check func at SS; +44.2 shift),0,+7.7 (sign-off at FF),0,0 router markers,5792 cells + 6001 SRAM
+fast_eco3,2026-12-24,"14c7c51, make CONFIG=spc_fast eco, then signoff run --record","6_final of spc_fast_b; SIGNOFF PASS (29 passed); own checks pass",+13.8 (sign-off func at SS; +41.4 shift),0,+7.7 (sign-off at FF),0,0 router markers,5792 cells + 6001 SRAM

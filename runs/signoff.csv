@@ -79,3 +79,19 @@ spc_fast,setup_slack_ns,0.022456
 spc_fast,synth_cells,42582
 spc_fast,timed_endpoints,24984
 spc_fast,wire_length_um,351903
+spc_fast_b,bench_lookup_latency_cycles,5
+spc_fast_b,bench_lookups_per_cycle,3
+spc_fast_b,bench_walker_writes_per_cycle,1
+spc_fast_b,cell_area_um2,5792.23
+spc_fast_b,core_area_um2,21786.5
+spc_fast_b,die_area_um2,23128.3
+spc_fast_b,excepted_endpoints,3508
+spc_fast_b,exceptions,10
+spc_fast_b,hold_slack_ns,0.007715
+spc_fast_b,max_delays_ns,2.111
+spc_fast_b,period_ns,1
+spc_fast_b,power_mw,66.7936
+spc_fast_b,setup_slack_ns,0.013787
+spc_fast_b,synth_cells,42663
+spc_fast_b,timed_endpoints,24990
+spc_fast_b,wire_length_um,352156

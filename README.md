@@ -12,7 +12,7 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 
 **Release 1.1**, at commit 49795a9: the compact derivative signed off with the release's two levels. In a fresh clone of that commit with an empty build folder, one uninterrupted `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` built both outlines from RTL, each with its B ECO to GDS and the views of both revisions, and ended **SIGNOFF PASS** for all four levels with all 29 own checks passing (2 hours 47 minutes). The release's `spc` and `spc_b` ran with `--release`, which applied the release bars and checked their figures against release 1.0's record (18 of 18 each); the compact levels ran with `--record` and then passed `signoff run --release` against those figures. The figures below come from that run (runs/release_1_1.rst); they equal, to the last digit of sign-off's report, those of the earlier runs of the same build inputs, except the RTL simulator's run time. Commits after 49795a9 add the fast grade and change shared build inputs: the SDC files read their figures from variables whose defaults are the release's, the flow scripts read the SDC through a setting, the B ECO script and the routed slew step gained steps that act only on a grant that misses or a pin over the slew limit, which the release's records do not show (its ECO grant kept +33.3 ps on estimated wires, the compact's +9.7 ps, and sign-off read no slew over the limit at any corner), and `make signoff` orders three layouts. The four released levels have not been rebuilt from these commits, so their figures stand for 49795a9 only.
 
-**Fast grade.** `spc_fast` is the frozen RTL implemented at 1.000 ns in the release's outline, with the release's pins copied from its global placement, and `spc_fast_b` is the same B ECO on its routed base. Its constraints set the grade's period, port budgets (361, 401 and 500 ps) and bounds and then read the release's SDC files, and its settings are in flow/spc_fast.tcl (`make CONFIG=spc_fast ...`). The trial on the clock-tree database found one failing class, the walker inputs into the write queue's parity (8 endpoints, -45.0 ps), which the stage's repair closed with 37 Vt swaps (runs/fast_trial.rst, flow of 764b368). The routed base and its B ECO needed three flow fixes, room for the B grant through the arbiter, a routed slew repair and a per-corner slew check (runs/fast_layout.rst). The fast grade is not signed off yet: the status below says what is open.
+**Fast grade.** `spc_fast` is the frozen RTL implemented at 1.000 ns in the release's outline, with the release's pins copied from its global placement, and `spc_fast_b` is the same B ECO on its routed base. Its constraints set the grade's period, port budgets (361, 401 and 500 ps) and bounds and then read the release's SDC files, and its settings are in flow/spc_fast.tcl (`make CONFIG=spc_fast ...`). The trial on the clock-tree database found one failing class, the walker inputs into the write queue's parity (8 endpoints, -45.0 ps), which the stage's repair closed with 37 Vt swaps (runs/fast_trial.rst, flow of 764b368). The first two routed bases missed sign-off on slew alone. The third repairs slew at its cause on the global route and times the test-mode reset bypass at its own bound in the repair sessions, and `spc_fast` passed the whole sign-off run on it (runs/fast_layout.rst). `spc_fast_b`, the B ECO on that base, passed too after two fixes to the ECO script, a Vt step on the failing paths' shared cells outside the region and the blocked terms behind an arbiter buffer. Neither level is released: release 1.2, one clean-clone `make signoff` of all six levels, has not been run.
 
 ## Targets and results
 
@@ -38,6 +38,27 @@ The SPC answers three store lookups a cycle with PERMIT, FAULT, MISS, REPLAY or 
 | recorded figures | release: those of release 1.0 | record check 18 of 18 | record check 18 of 18 | recorded with `--record`, then record check 18 of 18 | recorded with `--record`, then record check 18 of 18 | sign-off `record` |
 | how it was signed off | one `make signoff` and `--release` | one `make signoff` of 49795a9 in a fresh clone, with `--release` | the same | the same `make signoff`, with `--record`, then `signoff run --release` | the same | runs/release_1_1.rst |
 
+The fast grade, from `signoff run --record` on the layouts that `make CONFIG=spc_fast gds eco` built (build inputs of 78197a4 for the base, 14c7c51 for the B ECO), not yet from a clean-clone `make signoff`:
+
+| target | limit | spc_fast | spc_fast_b | source |
+|---|---|---|---|---|
+| setup at SS, 1.000 ns, 5% OCV, 33 ps uncertainty | slack >= 0 | +22.5 ps func, +44.1 ps shift | +13.8 ps func, +41.4 ps shift | sign-off run |
+| hold at FF and TT, 8 ps uncertainty | slack >= 0, and 6 ps at FF inside the block | +8.0 ps at FF, +16.2 ps at TT | +7.7 ps at FF, +16.3 ps at TT | sign-off run |
+| lookup latency, lookups and walker writes per cycle | 5 cycles, 3.0, 1.0 | 5, 3.000, 1.000 | 5, 3.000, 1.000 | bench `+test=workload`, sign-off goals |
+| instances | about 48,000 | 47,472 standard cells without fill, plus 16 macros | 47,489, plus 16 macros | `scripts/check_vt.tcl` |
+| ECO size | at most 150 cells added, moves only in the bank-arbitration region | | 17 added, 15 spares used, 37 resized (4 of them outside the region, to SLVT in place), 2 moved, nothing moved outside the region | sign-off `frozen`, goal `cells_added` |
+| outline and pins | the release's | the release's die and pins | the same | sign-off goal `die_area_um2`, `scripts/check_floorplan.tcl` |
+| slew at any corner | 320 ps | 291.8 ps at most | 291.8 ps at most | sign-off `electrical` |
+| register skew of `clk` at SS | | 51.9 ps | the base's tree | `make clock-report` |
+| SRAM clock lead at SS | 60 to 100 ps ahead of the register mean | 81.3 to 97.1 ps | the base's tree | `make clock-report` |
+| clock pin slew at TT | 60 ps | 20.0 ps at registers, 36.1 ps at SRAMs | the same | `make clock-report` |
+| SLVT share | at most 28%, 20% planned | 0.47% (221 cells) | 0.56% (267 cells) | `scripts/check_vt.tcl` |
+| static IR drop | 2% per rail | 1.13% VDD, 0.86% VSS | 1.13% VDD, 0.86% VSS | sign-off run |
+| DRC, LVS, routing, equivalence | clean, netlist to synthesis and to RTL | pass | pass, against the patched RTL | sign-off run |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass | pass | sign-off run |
+| power, workload at TT | | 66.8 mW (release 60.4 mW) | 66.8 mW | sign-off run |
+| leakage at SS | | 2.503 mW, 2.062 mW of it in the SRAMs (release 2.497 mW) | not measured | `make leakage` |
+
 Timing through the SRAMs uses the macro's typical view with 10% derates, so those paths are estimates, and so are the SRAM share of power and drop.
 
 ## Status
@@ -49,11 +70,12 @@ Closed:
 - The B revision as a scripted ECO on each routed base (`make eco`, runs/eco_b.rst), proved equivalent to the patched RTL's synthesis and to the patched RTL.
 - The compact outline: budget from the release's regions and channel tracks, outline on the 3.672m x 2.16m um grid at m = 49, first global route without overflow (runs/compact_floorplan.rst), register skew 29.9 ps at SS with the SRAM lead kept by two root buffers (runs/compact_clock.rst), and the routed setup repaired by Vt on the extracted wires (runs/release_1_1.rst).
 - Release 1.1: one clean-clone `make signoff` of 49795a9 built and signed off all four levels, with `--release` on each (runs/release_1_1.rst), and `make model` passed at that commit. All four levels pass the whole sign-off run, and the release's two pass their record check unchanged. The compact die is 19,043.6 um2 at 1.7000 to 1 with every pin group on its edge, its register skew 29.9 ps at SS, and its B ECO adds 17 cells inside the bank-arbitration region. The own checks pass on each: scan shift through all 17 chains, the four-state reset check (RTL, shared by both outlines), the Vt mix, the floorplan and scan targets with each outline's figures, the power feed points on each grid's M9 straps, the stage check's stop on a tightened bound, the timing models against the flat block, and each check's rejection of a bad input.
+- The fast grade's slew at its cause: a 20% slew margin on the global route, derived from extracted against estimated slew on the second base, with repair rounds on the last global route; the third base reads no pin within 256 ps at global route and 291.8 ps at most after extraction, so the routed slew repair did not fire. The reset bypass is timed at its shift bound in the repair sessions (174 setup endpoints to repair at the clock tree against 487). `spc_fast` and `spc_fast_b` pass the whole sign-off run with `--record` at 1.000 ns, and their own checks pass (runs/fast_layout.rst).
 
 Open:
-- The fast grade, `spc_fast` and `spc_fast_b`: neither is signed off. The best base (9f65c22) passes every sign-off check but the slew of 9 pins at FF, by at most 6.8 ps. The routed slew repair fixed those pins, but its incremental route ended with 90 router markers, whose cause was not found, and the B ECO on that base, whose grant kept +71.6 ps on estimated wires, has not been routed since its DRT-1231 retry was fixed. The views, the own checks on the routed layouts, the clock report and leakage at SS of the fast grade have not been run (runs/fast_layout.rst).
-- Release 1.2: `make signoff` for six levels is written (the fast grade's layout beside the first two lanes, at most two layouts at once) but has not been run, and the four released levels have not been rebuilt from the current commit.
-- CI's time with the fast grade's lane was measured only on a loaded machine. Clean-clone `CI=true HOME=<empty> .ci/run` runs passed 16 of 16 (the fast grade's synthesis, floorplan and `signoff run --early` among them): 3ac3cd1 in 20 min 41 s, niced beside a sign-off run and the fast grade's routed stage, and ccea947 (whose later commits change only records and this README) in 20 min 27 s beside a sign-off run on eight cores. Both are just over the 20-minute aim, and neither ran on an idle machine.
+- The fast grade: `spc_fast` passed the whole sign-off run and every own check on the third base, and `spc_fast_b` passed the whole sign-off run and its own checks (scan shift, Vt mix, floorplan, timing models, pin order equal to the base's). Both rest on a build from the working repository, not on a clean-clone `make signoff`. The edit route's DRT-1231 retry runs a second detailed route in the same session, which carried the stopped route's 90 markers on the second base; a route in a new session ended with none. Every edit's route now runs in sessions of its own (flow/route_session.tcl), added after both fast levels were built: on a copy of the second base the slew repair met DRT-1231 in its first session and routed to no marker in the second, but no `make` run has used it yet.
+- Release 1.2: `make signoff` for six levels is written (the fast grade's layout beside the first two lanes, at most two layouts at once) but has not been run, and the four released levels have not been rebuilt from the current commit. Shared flow files changed since 49795a9 in ways meant to act only with the fast grade's settings (the global route's slew rounds, the bypass bound) or on a netlist that the released ECOs do not have (the blocked terms behind an arbiter buffer, the ECO's Vt step outside the region); their record checks in that run are the proof.
+- CI's time with the fast grade's lane: the CI run of 815c96d when it landed passed in 1,018 s (17 min), within the 20-minute aim; two clean-clone runs beside sign-off runs took 20 min 27 s (ccea947) and 20 min 41 s (3ac3cd1).
 - Nothing of release 1.1. The items below are weaknesses that it ships with.
 
 Known weaknesses:
@@ -64,6 +86,7 @@ Known weaknesses:
 - Leaf padding to balance the west and east registers did not converge (568 buffers for 1.5 ps) and was taken out. The compact's skew target is met by the smaller tree, not by a balancing step, and the step that delays the group gates found 3 ps of offset and inserted nothing (runs/compact_clock.rst).
 - The flow's stage check uses its own extraction, one RC corner for SS and FF, and reads hold a few ps better than sign-off.
 - The timing models are corrected after `write_timing_model` for the SDC's derates and the reset bounds (doc/integration.rst), and output hold needs the margin that the notes state.
+- The fast grade: hold at FF is +8.0 ps (`spc_fast`) and +7.7 ps (`spc_fast_b`) against the 6 ps that the block leaves for a top. The B ECO's grant drives the write queue through the base's repair buffers, and the routed ECO needed 4 cells outside the region to take their SLVT twin in place; the B level keeps +13.8 ps at SS. The global route's 20% slew margin rests on one base's comparison of estimated and extracted slew, and a scan flop's output net met it at 255.6 ps against 256 ps. The fast levels' clock report, leakage and views were read from this build, not from a release run; leakage of `spc_fast_b` was not measured.
 - The views have not been used in a top-level timing run. The block is flat, so flat timing across a hierarchy is the block's own timing.
 
 ## Layout of the repository
