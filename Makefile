@@ -118,7 +118,7 @@ cts: $(BUILD)/4_cts.odb
 
 # ROUTING, FILL AND SLEW ON EXTRACTED WIRES
 $(BUILD)/6_final.inputs: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/slew.tcl flow/slew_check.tcl flow/slew_repair.tcl flow/route_edit.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
+	$(call stamp,$(BUILD)/4_cts.odb flow/route.tcl flow/slew.tcl flow/slew_check.tcl flow/slew_repair.tcl flow/route_edit.tcl flow/route_session.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs
 	$(OPENROAD) flow/route.tcl > $(LOGS)/6_route.log 2>&1 \

@@ -1,36 +1,33 @@
 # ROUTE AFTER AN EDIT
-# Detailed route of a routed block whose changed nets have lost their wires.
+# Detailed route of a routed block whose changed nets have lost their wires,
+# then the fill and the saved stage. The edit's session writes the edited
+# database, and the rest runs in new sessions (flow/route_session.tcl). The
+# edit's session must not write the stage after this.
+#
 # A pin that the router finds no access to (DRT-1231) can sit on a net that
-# the edit did not touch. Its wires go too, and the route runs once more.
-proc route_edit {report} {
-  set block [ord::get_db_block]
-  set command "detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1"
-  set log [file rootname $report].log
-  if {![catch {tee -file $log $command} message]} {
-    check_route_markers $report
-    return
-  }
-  set channel [open $log]
-  set text "$message\n[read $channel]"
-  close $channel
-  set pins [concat [regexp -all -inline {No access point for ([^ /]+)/([^ ]+)} $text] \
-    [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]]
-  if {![string match *DRT-1231* $text] || ![llength $pins]} {
-    error $message
-  }
-  foreach {match inst_name pin} $pins {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+# the edit did not touch. Its wires go too, and the route runs once more in
+# another new session. A second detailed_route in the session that stopped
+# goes on from the stopped router's state and keeps its markers to the end,
+# and that session would still hold the stopped router's memory (17 GB on
+# the fast grade) beside the new one.
+proc route_edit {report stage} {
+  global build_dir threads
+  set database $build_dir/${stage}_edit.odb
+  write_db $database
+  for {set session 1} {$session <= 2} {incr session} {
+    flush stdout
+    if {![catch {exec env ROUTE_DATABASE=$database ROUTE_REPORT=$report ROUTE_STAGE=$stage \
+        ROUTE_BUILD_DIR=$build_dir ROUTE_THREADS=$threads \
+        openroad -no_init -exit flow/route_session.tcl >@ stdout 2>@ stderr} message options]} {
+      file delete $database
+      return
     }
-    set net [[$inst findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    lassign [dict get $options -errorcode] kind process code
+    if {$kind ne "CHILDSTATUS" || $code != 3} {
+      error "the edit's route failed: $message"
     }
-    puts "route: DRT-1231 at $inst_name/$pin, net [$net getName] rerouted"
   }
-  detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1
-  check_route_markers $report
+  error "pins still without access after two route sessions, edited database kept as $database"
 }
 
 # An edit's route that ends with markers stops the stage, since the router

@@ -99,12 +99,6 @@ foreach net [dict keys $touched] {
 }
 puts "slew repair: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/6_slew_repair_congestion.rpt
-route_edit $reports/6_slew_repair_drc.rpt
 
-# FILL
-filler_placement [concat {*}[lmap flavor $vt_flavors {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
-check_placement -verbose
-global_connect
-
-save_stage 6_final
-write_def $build_dir/6_final.def
+# ROUTE, FILL AND SAVE
+route_edit $reports/6_slew_repair_drc.rpt 6_final

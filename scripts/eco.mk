@@ -60,7 +60,7 @@ eco-synth: $(SPC_B)/1_synth.v
 # on the patched placement, before the route. The routed patch is extracted
 # and timed in both modes at SS and FF in a session of its own.
 $(SPC_B)/6_final.inputs: $(ECO_BASE)/6_final.odb FORCE
-	$(call eco_stamp,$(ECO_BASE)/6_final.odb flow/eco_b.tcl flow/route_edit.tcl flow/eco_query.tcl flow/eco_timing.tcl flow/eco_check.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
+	$(call eco_stamp,$(ECO_BASE)/6_final.odb flow/eco_b.tcl flow/route_edit.tcl flow/route_session.tcl flow/eco_query.tcl flow/eco_timing.tcl flow/eco_check.tcl $(STAGE_CHECKS) $(SETUP) $(SDC))
 
 $(SPC_B)/6_final.odb: $(SPC_B)/6_final.inputs
 	$(ECO_OPENROAD) flow/eco_b.tcl > $(ECO_LOGS)/6_eco.log 2>&1 \
