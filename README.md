@@ -75,7 +75,7 @@ Closed:
 Open:
 - The fast grade: `spc_fast` passed the whole sign-off run and every own check on the third base, and `spc_fast_b` passed the whole sign-off run and its own checks (scan shift, Vt mix, floorplan, timing models, pin order equal to the base's). Both rest on a build from the working repository, not on a clean-clone `make signoff`. The edit route's DRT-1231 retry runs a second detailed route in the same session, which carried the stopped route's 90 markers on the second base; a route in a new session ended with none. Every edit's route now runs in sessions of its own (flow/route_session.tcl), added after both fast levels were built: on a copy of the second base the slew repair met DRT-1231 in its first session and routed to no marker in the second, but no `make` run has used it yet.
 - Release 1.2: `make signoff` for six levels is written (the fast grade's layout beside the first two lanes, at most two layouts at once) but has not been run, and the four released levels have not been rebuilt from the current commit. Shared flow files changed since 49795a9 in ways meant to act only with the fast grade's settings (the global route's slew rounds, the bypass bound) or on a netlist that the released ECOs do not have (the blocked terms behind an arbiter buffer, the ECO's Vt step outside the region); their record checks in that run are the proof.
-- CI's time with the fast grade's lane: the CI run of 815c96d when it landed passed in 1,018 s (17 min), within the 20-minute aim; two clean-clone runs beside sign-off runs took 20 min 27 s (ccea947) and 20 min 41 s (3ac3cd1).
+- CI's time with the fast grade's lane is within the 20-minute aim on an otherwise idle machine: a clean-clone `CI=true HOME=<empty> .ci/run` of 2658a9d passed 16 of 16 in 962 s (16 min 2 s), and the CI run of 815c96d when it landed passed in 1,018 s. Two clean-clone runs beside sign-off runs took 20 min 27 s (ccea947) and 20 min 41 s (3ac3cd1), so CI beside heavy jobs can run past the aim.
 - Nothing of release 1.1. The items below are weaknesses that it ships with.
 
 Known weaknesses:
