@@ -205,6 +205,25 @@ and ``signoff run signoff/spc_fast_b.toml --record`` passed::
 
 with setup +13.8 ps in ``func`` and +41.4 ps in ``shift`` at SS, hold +7.7 ps at FF, 17 cells added, 37 resized, 2 moved (in the region), 218 nets rerouted, and 66.8 mW. Its own checks passed: scan shift through all 17 chains, the Vt mix (267 SLVT of 47,489 cells, 0.56%), the floorplan and scan targets, the timing models against the flat block at SS, TT and FF, and the pin order equal to the base's.
 
+Grant before the ECO: second base against third
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's first line, the worst setup path at SS through the old grant AND (``u_bank_arbiter/_1708_``) on estimated wires, read +213.5 ps on the second base and +87.9 ps on the third. The two paths, as ``flow/eco_timing.tcl`` printed them in each base's ECO log (build/spc_fast_b/logs/6_eco.log of each build), differ as follows (times in ps at SS):
+
+=============================================  ===============  ===============  ======
+part of the path                               second base      third base       change
+=============================================  ===============  ===============  ======
+launch to the grant AND's output               238.2            258.3            +20.1
+grant AND to the grant buffer ``_1710_``       72.6             80.0             +7.4
+``load_slew57`` and the slew round's buffer    43.7 (one)       117.7 (two)      +74.0
+rest of the path to the write queue's D pin    342.3            382.6            +40.3
+capture less launch clock arrival              946.6            963.9            -17.3
+setup, clock reconvergence pessimism           24.8, 21.5       25.3, 21.0       +1.0
+slack                                          213.5            87.9             -125.6
+=============================================  ===============  ===============  ======
+
+Most of the loss, 74.0 ps, is the global route's slew rounds of the third base: ``load_slew57`` (BUFx24, 123 loads on the second base) now drives 36 loads and a second buffer, ``load_slew6099`` (BUFx16f, 88 loads), in series, and the grant's fan-out into the write queue's entry vectors passes through both. The rest is Vt: on the second base the arbiter's cells on the path (``_0889_``, ``_0890_``, ``_1708_``, ``_1709_``, ``_1710_``), ``load_slew57`` and the queue's buffer ``place2803`` were SLVT; on the third only ``_1710_`` is, and the start point is another register (``u_write_queue.clearing``, an RVT SDFHx2 whose clock-to-output is 105.0 ps, against 69.5 ps for ``count[2]`` on the second base). Why fewer of these cells are SLVT on the third base was not traced cell by cell; the third base's clock stage timed the bypass at its own bound and made 63 resizes, 47 of them to SLVT, against 80 and 60 on the second (above). The worst endpoints differ too (``entry_tag[29]`` on the second base, ``entry_vector[199]`` on the third), both in the write queue. The ECO's Vt step outside the region (``flow/eco_check.tcl``, above) later took ``load_slew57`` and ``load_slew6099`` to SLVT, as two of the four cells on the stem shared by the failing endpoints.
+
 State
 -----
 
