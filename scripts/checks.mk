@@ -3,12 +3,32 @@ XPROP_DESIGN ?= design.json
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(XPROP_DESIGN)'))['files']))")
 XPROP_DIR ?= build/xprop
 
-$(XPROP_DIR)/spc_rtl.v: $(RTL_FILES) tests/xprop/icg_model.v tests/xprop/fakeram_model.v
+# The store buffer size that the RTL is read at; rewritten only when it changes.
+$(XPROP_DIR)/shadow_entries.txt: FORCE
+	@mkdir -p $(XPROP_DIR)
+	@echo $(SHADOW_ENTRIES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(XPROP_DIR)/spc_rtl.v: $(RTL_FILES) tests/xprop/icg_model.v tests/xprop/fakeram_model.v $(XPROP_DIR)/shadow_entries.txt
 	mkdir -p $(XPROP_DIR)
-	TMPDIR=/tmp yosys -q -l $(XPROP_DIR)/yosys.log -p "read_verilog -lib tests/xprop/icg_model.v tests/xprop/fakeram_model.v; read_slang $(RTL_FILES) --top spc; hierarchy -top spc; proc; opt_clean; write_verilog -noattr $@"
+	TMPDIR=/tmp yosys -q -l $(XPROP_DIR)/yosys.log -p "read_verilog -lib tests/xprop/icg_model.v tests/xprop/fakeram_model.v; read_slang $(RTL_FILES) --top spc -G SHADOW_ENTRIES=$(SHADOW_ENTRIES); hierarchy -top spc; proc; opt_clean; write_verilog -noattr $@"
+
+# The bench is compiled at the RTL's store buffer size. A port connected at
+# another width is padded or cut by Icarus with only a warning, so such a
+# warning fails the compile (XPROP_BENCH_ENTRIES sets the bench's figure
+# alone, for the self-test).
+XPROP_BENCH_ENTRIES ?= $(SHADOW_ENTRIES)
+define xprop_compile
+	iverilog -g2012 -Pspc_xprop_tb.SHADOW_ENTRIES=$(2) -o $(1).tmp -s spc_xprop_tb tests/xprop/icg_model.v tests/xprop/fakeram_model.v \
+	  tests/xprop/spc_xprop_tb.sv $(XPROP_DIR)/spc_rtl.v > $(1).log 2>&1; rc=$$?; cat $(1).log; \
+	if [ $$rc -ne 0 ]; then rm -f $(1).tmp; exit $$rc; fi; \
+	if grep -q "expects [0-9]* bit(s), given" $(1).log; then \
+	  echo "XPROP FAIL port width: the bench's connections do not match the RTL's ports"; rm -f $(1).tmp; exit 1; fi; \
+	mv $(1).tmp $(1)
+endef
 
 $(XPROP_DIR)/xprop.vvp: $(XPROP_DIR)/spc_rtl.v tests/xprop/spc_xprop_tb.sv
-	iverilog -g2012 -o $@ -s spc_xprop_tb tests/xprop/icg_model.v tests/xprop/fakeram_model.v tests/xprop/spc_xprop_tb.sv $<
+	$(call xprop_compile,$@,$(XPROP_BENCH_ENTRIES))
 
 # Four-state simulation in which no control output may be unknown after reset
 .PHONY: check-xprop check-xprop-selftest
@@ -16,11 +36,19 @@ check-xprop: $(XPROP_DIR)/xprop.vvp
 	vvp -n $< | tee $(XPROP_DIR)/xprop.log
 	grep -q "^XPROP PASS" $(XPROP_DIR)/xprop.log
 
-# Without reset the same check must fail
+# The same check must fail without reset, with one replay flag of the top
+# shadow group unknown, and with the bench compiled 16 entries short of the
+# RTL's ports.
 check-xprop-selftest: $(XPROP_DIR)/xprop.vvp
 	vvp -n $< +skip_reset > $(XPROP_DIR)/xprop_selftest.log
 	grep -q "^XPROP FAIL" $(XPROP_DIR)/xprop_selftest.log
 	! grep -q "^XPROP PASS" $(XPROP_DIR)/xprop_selftest.log
+	vvp -n $< +x_replay_top > $(XPROP_DIR)/xprop_selftest_top.log
+	grep -q "^XPROP FAIL.* replay_mask" $(XPROP_DIR)/xprop_selftest_top.log
+	! grep -q "^XPROP PASS" $(XPROP_DIR)/xprop_selftest_top.log
+	if ( $(call xprop_compile,$(XPROP_DIR)/xprop_short.vvp,$$(($(SHADOW_ENTRIES) - 16))) ) > $(XPROP_DIR)/xprop_selftest_width.log 2>&1; then \
+	  echo "the compile took a bench 16 entries short of the RTL's ports"; exit 1; fi
+	grep -q "^XPROP FAIL port width" $(XPROP_DIR)/xprop_selftest_width.log
 
 # Each own check must reject a bad input: a pin moved to the wrong edge, a
 # constraint on a port that does not exist, and a skipped reset.

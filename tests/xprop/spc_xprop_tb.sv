@@ -1,12 +1,18 @@
 // Four-state check that no control output of the SPC is unknown after reset.
 `timescale 1ns/1ps
-module spc_xprop_tb;
+module spc_xprop_tb #(
+  // The store buffer's size, which the RTL takes as its SHADOW_ENTRIES; the
+  // make target passes the same figure to both.
+  parameter int SHADOW_ENTRIES = 128
+);
+
+  localparam int W = SHADOW_ENTRIES > 48 ? SHADOW_ENTRIES : 48;   // widest checked output
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
-  logic [111:0] replay_mask;
+  logic [SHADOW_ENTRIES-1:0] replay_mask;
   logic [15:0]  scan_out;
   logic         scan_ring_out;
   logic         result0_valid;
@@ -83,7 +89,8 @@ module spc_xprop_tb;
     .ring_node_id      (7'd5)
   );
 
-  task automatic check_known(input string name, input logic [127:0] value, input integer width);
+  // Each output is checked at its full width, every bit.
+  task automatic check_known(input string name, input logic [W-1:0] value, input integer width);
     checks = checks + 1;
     if ($isunknown(value)) begin
       $display("XPROP FAIL %0t %s (%0d bits) = %b", $time, name, width, value);
@@ -92,22 +99,31 @@ module spc_xprop_tb;
   endtask
 
   task automatic check_outputs;
-    check_known("result0_valid", {127'b0, result0_valid}, 1);
-    check_known("result1_valid", {127'b0, result1_valid}, 1);
-    check_known("result2_valid", {127'b0, result2_valid}, 1);
-    check_known("result0_code", {125'b0, result0_code}, 3);
-    check_known("result1_code", {125'b0, result1_code}, 3);
-    check_known("result2_code", {125'b0, result2_code}, 3);
-    check_known("replay_valid", {127'b0, replay_valid}, 1);
-    check_known("replay_mask", {16'b0, replay_mask}, 112);
-    check_known("walker_req_ready", {127'b0, walker_req_ready}, 1);
-    check_known("walker_ack_valid", {127'b0, walker_ack_valid}, 1);
-    check_known("walker_ack_count", {122'b0, walker_ack_count}, 6);
-    check_known("ring_out_valid", {127'b0, ring_out_valid}, 1);
+    check_known("result0_valid", W'(result0_valid), $bits(result0_valid));
+    check_known("result1_valid", W'(result1_valid), $bits(result1_valid));
+    check_known("result2_valid", W'(result2_valid), $bits(result2_valid));
+    check_known("result0_code", W'(result0_code), $bits(result0_code));
+    check_known("result1_code", W'(result1_code), $bits(result1_code));
+    check_known("result2_code", W'(result2_code), $bits(result2_code));
+    check_known("replay_valid", W'(replay_valid), $bits(replay_valid));
+    check_known("replay_mask", W'(replay_mask), $bits(replay_mask));
+    check_known("walker_req_ready", W'(walker_req_ready), $bits(walker_req_ready));
+    check_known("walker_ack_valid", W'(walker_ack_valid), $bits(walker_ack_valid));
+    check_known("walker_ack_count", W'(walker_ack_count), $bits(walker_ack_count));
+    check_known("ring_out_valid", W'(ring_out_valid), $bits(ring_out_valid));
   endtask
 
   // Hold both resets for their minimum, then release and keep checking through the clear.
   // +skip_reset leaves both resets high from the start, the bad input that the check must reject.
+  // +x_replay_top makes one replay flag of the top shadow group unknown
+  // 200 ns into the run, a bad input that the check must reject.
+  initial begin
+    if ($test$plusargs("x_replay_top")) begin
+      #200;
+      force dut.replay_mask[SHADOW_ENTRIES-8] = 1'bx;
+    end
+  end
+
   initial begin
     if ($test$plusargs("skip_reset")) begin
       rst_n = 1'b1;

@@ -61,6 +61,8 @@ Open:
 - CI's time with the fast grade's lane is within the 20-minute aim on an otherwise idle machine: a clean-clone `CI=true HOME=<empty> .ci/run` of 2658a9d passed 16 of 16 in 962 s (16 min 2 s), and the CI run of 815c96d when it landed passed in 1,018 s. Two clean-clone runs beside sign-off runs took 20 min 27 s (ccea947) and 20 min 41 s (3ac3cd1), so CI beside heavy jobs can run past the aim.
 - Nothing of release 1.2. The items below are weaknesses that it ships with.
 
+- The four-state reset check reads every bit of each control output at the RTL's width (`SHADOW_ENTRIES`) and fails on an Icarus port-width warning (runs/xprop_width.rst). Before that commit it read 112 of the 128 replay flags, so the four-state check that releases 1.0 to 1.2 count as passed did not cover flags 112 to 127. At the mended bench it passed on both revisions' RTL (3,600 checks each), and its self-test rejected a skipped reset, an unknown flag 120 and a bench 16 entries short.
+
 Known weaknesses:
 - The B ECO's Vt step on the compact base swaps every region cell on a path within 10 ps of zero, 136 cells where fewer would meet the target, and `spc_compact_b` keeps hold at FF of +6.4 ps, just over the 6 ps that the block leaves for a top's flat timing. The step was not tuned.
 - CI's time against its 20-minute aim: a clean-clone `CI=true HOME=<empty> .ci/run` of 49795a9 on the otherwise idle machine passed 14 of 14 in 973 s (16 min 13 s), package installation included. The one of 2e6c98d took 24 minutes beside sign-off runs, so CI beside heavy jobs can run past the aim.
@@ -109,7 +111,7 @@ Every flow target takes `CONFIG=spc` (the default, into build/spc/), `CONFIG=spc
 | `make leakage` | leakage at SS of the routed layout with sign-off's parasitics |
 | `make eco-timing` | the write grant's slack on the base and on the B layout, with sign-off's extracted wires |
 | `make check-scan` | scan shift simulation of the routed netlist through every chain |
-| `make check-xprop` | four-state simulation in Icarus: no control output unknown after reset |
+| `make check-xprop` | four-state simulation in Icarus: no control output unknown after reset, every bit of each output at the RTL's width; the compile fails on a port-width warning |
 | `make ci` | the CI run: sign-off's function checks on both revisions, both outlines' flows through global placement beside each other with their checks, `signoff run --early` on each and on the fast grade's floorplan, the compact's outline goal and the own checks |
 | `make model` | the Murphi models (outside CI) |
 
