@@ -176,7 +176,7 @@ The largest hold differences are at scan outputs, inside their allowed spread. E
 B revision
 ----------
 
-The B revision (``spc_b``) is an ECO on the routed base database. Its write grant yields to the lookups of the same bank unless the queue holds six or more entries or the head has been refused four times (doc/interface.rst). The ports, the pins and their order, the outline, the supply grid and the clock tree are those of the base, held so by ``[frozen]`` in signoff/spc_b.toml, so the LEF, the pin order and the power feed points are interchangeable. Only the timing models, the netlists, the SPEF and the GDS differ, and they must be taken from build/spc_b/views.
+The B revision (``spc_b``) is an ECO on the routed base database. Its write grant yields to the lookups of the same bank unless the queue holds six or more entries or the head has waited four cycles since its acceptance, whatever stood ahead of it (doc/interface.rst), so each request is written at most four cycles later than in the base. The ports, the pins and their order, the outline, the supply grid and the clock tree are those of the base, held so by ``[frozen]`` in signoff/spc_b.toml, so the LEF, the pin order and the power feed points are interchangeable. Only the timing models, the netlists, the SPEF and the GDS differ, and they must be taken from build/spc_b/views.
 
 ``make views-b`` and ``make check-views-b`` ran on the B layout of the release run. Its pin order file equals the base's, and its models agree with its flat block as closely as the base's do (model less flat block, in ps):
 

@@ -234,7 +234,7 @@ With no two different slots in one bank and no walker write to a bank that is lo
 B revision
 ~~~~~~~~~~
 
-In the B revision the head yields to lookups. The head is granted when the queue holds an entry, the clear is not running, and either no lookup with edge 1 at *t+1* names the head's bank, or the queue holds six or more entries, or the head has been refused four times. The refusal count is reset when the head is written. Everything else is unchanged.
+In the B revision the head yields to lookups. The head is granted when the queue holds an entry, the clear is not running, and either no lookup with edge 1 at *t+1* names the head's bank, or the queue holds six or more entries, or the head was accepted at edge *t−3* or earlier, that is, it has waited four cycles since its acceptance, whatever stood ahead of it in the queue. A request accepted at edge *a* is therefore written at edge *a+5* at the latest, four edges after the base revision writes it. Everything else is unchanged.
 
 Walker port and write queue
 ---------------------------

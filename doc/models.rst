@@ -118,7 +118,7 @@ Pipeline model
    * - acknowledgment loaded
      - one edge after the run of oldest requests becomes complete
 
-The queue head is granted at every edge at which the queue holds an entry, so a request is written one edge after it is accepted. The B revision, in which the head yields its bank to a lookup until it has been refused four times, is a switch.
+The queue head is granted at every edge at which the queue holds an entry, so a request is written one edge after it is accepted. The B revision, in which the head yields its bank to a lookup until it has waited four cycles since its acceptance, is a switch.
 
 The store buffer presents at most one lookup a cycle (one pipe), for a free entry or for the replay of a blocked store at the same address. It may commit a permitted store in any cycle from its result's cycle up to and including the cycle in which the store's flag is high, and the store is blocked after that cycle. It ignores flags for committed stores and for stores still waiting for their result. It drains a committed store in any later cycle, and may squash an uncommitted store by draining it in any cycle. A result of FAULT, MISS or REPLAY frees the entry, and the retry is a new lookup. The walker presents a request only while ``walker_req_ready`` is high, under the rules of the message model.
 
@@ -140,7 +140,7 @@ The store buffer presents at most one lookup a cycle (one pipe), for a free entr
    * - lookup pipes
      - 1
 
-The model leaves out the second and third lookup pipes and so the rotating priority among ports, two different slots in one bank, parity, resets, the clear and the ring. In the base revision a request spends one cycle in the queue, so the queue never holds two entries and a bypassed word always meets the head's bank conflict. The head-yield run covers a second entry and the bypass of both fills and invalidates. With one pipe and two store buffer entries the head is refused at most twice in a row, so the forced grant after four refusals is not reached.
+The model leaves out the second and third lookup pipes and so the rotating priority among ports, two different slots in one bank, parity, resets, the clear and the ring. In the base revision a request spends one cycle in the queue, so the queue never holds two entries and a bypassed word always meets the head's bank conflict. The head-yield run covers a second entry and the bypass of both fills and invalidates. With one pipe and two store buffer entries no queued request has waited four cycles while a lookup names its bank, so the grant forced by the wait is not reached: a copy of the head-yield run with that as an assertion passed over the same 2,198,904 states.
 
 Running
 -------
@@ -207,8 +207,8 @@ Times are wall-clock seconds of the verifier alone on an AMD EPYC host, with rum
      - B revision
      - pass
      - pass
-     - 2,189,136
-     - 111.7
+     - 2,198,904
+     - 113.7
    * - ``pipeline-window-2``
      - R = 2
      - fail

@@ -65,7 +65,7 @@ Edges count from the edge that captures a lookup at the west pins.
 
 The macro's own input capture is the edge-2 stage, so ``spc_bank`` holds no register on the lookup path (finding R8). Deeper pipelining is not available, because the load-store unit schedules its replay slot on the five-cycle latency.
 
-The write queue has eight entries, but in this revision it never holds more than one, because the head is written at the edge after its acceptance. In the B revision it never holds more than six, because the head is then granted whenever six entries wait. Its full condition therefore never lowers ``walker_req_ready``, and a mutant of that term cannot be told apart at any port in either revision.
+The write queue has eight entries, but in this revision it never holds more than one, because the head is written at the edge after its acceptance. In the B revision it never holds more than five, because a head that has waited four cycles since its acceptance is granted, and every entry behind a head that has not was accepted at one of the last four edges. Its full condition therefore never lowers ``walker_req_ready``, and a mutant of that term cannot be told apart at any port in either revision. For the same reason the B grant's six-entry term never decides a grant: whenever six entries wait, the head has waited four cycles.
 
 Stage budgets
 ~~~~~~~~~~~~~

@@ -1,19 +1,20 @@
 --- a/rtl/spc_bank_arbiter.sv
 +++ b/rtl/spc_bank_arbiter.sv
-@@ -16,9 +16,30 @@
+@@ -16,9 +16,49 @@
  );
  
    // WRITE GRANT
 +  // The head yields to a lookup of its bank unless the queue holds six or
-+  // more entries or the head has been refused four times.
++  // more entries or the head has waited four cycles since its acceptance,
++  // whatever stood ahead of it in the queue.
    logic [15:0] head_bank_onehot;
 +  logic        head_pending;
 +  logic        head_named;
-+  logic [2:0]  head_refusals;
++  logic        head_waited;
  
 -  assign write_grant = (queue_count != 4'd0) && !clearing;
 +  assign head_pending = (queue_count != 4'd0) && !clearing;
-+  assign write_grant = head_pending && (!head_named || (queue_count >= 4'd6) || (head_refusals == 3'd4));
++  assign write_grant = head_pending && (!head_named || (queue_count >= 4'd6) || head_waited);
 +
 +  always_comb begin
 +    head_named = 1'b0;
@@ -22,11 +23,29 @@
 +    end
 +  end
 +
++  // ACCEPTANCES OF THE LAST FOUR EDGES
++  // The queue count changes at each edge by the acceptance less the grant,
++  // so the count's low bit against its value before the edge, with the
++  // grant, gives the acceptance at the edge. The queue is in order of
++  // acceptance, so the head was accepted five or more edges before the write
++  // edge exactly when the queue holds more entries than were accepted at the
++  // last four edges.
++  logic       count_parity;   // queue count's low bit less the grant, for the next edge
++  logic       accepted_now;   // an acceptance at the last edge
++  logic [2:0] accepted;       // acceptances at the three edges before it
++  logic [2:0] recent;
++
++  assign accepted_now = queue_count[0] ^ count_parity;
++  assign recent = 3'(accepted_now) + 3'(accepted[0]) + 3'(accepted[1]) + 3'(accepted[2]);
++  assign head_waited = queue_count > 4'(recent);
++
 +  always_ff @(posedge clk) begin
-+    if (reset || write_grant) begin
-+      head_refusals <= 3'd0;
-+    end else if (head_pending) begin
-+      head_refusals <= head_refusals + 3'd1;
++    if (reset) begin
++      count_parity <= 1'b0;
++      accepted     <= 3'd0;
++    end else begin
++      count_parity <= queue_count[0] ^ write_grant;
++      accepted     <= {accepted[1:0], accepted_now};
 +    end
 +  end
  

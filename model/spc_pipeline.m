@@ -15,7 +15,8 @@ const
   -- at the match edge
   MATCH_SEES_COMMIT : true;
 
-  -- B revision: the queue head yields its bank to lookups
+  -- B revision: the queue head yields its bank to lookups until it has
+  -- waited four edges since its acceptance or six entries are queued
   HEAD_YIELDS : false;
 
   CHECK_LIVENESS : false;
@@ -52,11 +53,13 @@ type
     code : Code;
   end;
 
+  -- waited counts the edges since the entry's acceptance, up to 4
   QueueEntry : record
     op : Op;
     slot : Slot;
     vector : Vector;
     id : RequestId;
+    waited : 0..4;
   end;
 
   Invalidate : record
@@ -100,7 +103,6 @@ type
 
     queue : array [QueuePosition] of QueueEntry;
     queued : Queued;
-    refusals : 0..4;
     store : array [Slot] of Word;
     written : array [0..2] of Invalidate;
 
@@ -284,7 +286,7 @@ begin
   if pre.queued = 0 then
     return false;
   end;
-  if !HEAD_YIELDS | pre.queued >= 6 | pre.refusals = 4 then
+  if !HEAD_YIELDS | pre.queued >= 6 | pre.queue[0].waited = 4 then
     return true;
   end;
   if pre.stage[1].valid then
@@ -394,6 +396,7 @@ begin
     spc.queue[spc.queued].slot := slot;
     spc.queue[spc.queued].vector := entry.vector;
     spc.queue[spc.queued].id := chosen;
+    spc.queue[spc.queued].waited := 0;
     spc.queued := spc.queued + 1;
   end;
 
@@ -534,12 +537,7 @@ ruleset lookup : 0..LOOKUPS; commits : 0..(1 << ENTRIES) - 1;
     spc.written[1] := pre.written[0];
     spc.written[2] := pre.written[1];
 
-    if pre.queued > 0 & !head_granted(pre) then
-      spc.refusals := pre.refusals + 1;
-    end;
-
     if head_granted(pre) then
-      spc.refusals := 0;
       alias head : pre.queue[0] do
         if head.op = FILL then
           spc.store[head.slot].valid := true;
@@ -565,6 +563,15 @@ ruleset lookup : 0..LOOKUPS; commits : 0..(1 << ENTRIES) - 1;
         end;
       end;
       spc.queued := pre.queued - 1;
+    end;
+
+    -- every entry still queued after X has waited one edge more
+    for position : QueuePosition do
+      if position < spc.queued then
+        if spc.queue[position].waited < 4 then
+          spc.queue[position].waited := spc.queue[position].waited + 1;
+        end;
+      end;
     end;
 
     -- COMMITS APPLIED AT X
@@ -757,7 +764,6 @@ begin
 
   undefine spc.queue;
   spc.queued := 0;
-  spc.refusals := 0;
   for slot : Slot do
     spc.store[slot].valid := false;
     for index : Subpage do

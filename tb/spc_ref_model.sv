@@ -145,7 +145,7 @@ package spc_ref_model_pkg;
     bit [33:0] store [SLOTS];
     walker_entry_t queue[$];
     bit write_scheduled;                // head granted for the next edge
-    int head_refusals;
+    int accept_edge [int];              // edge of each queued request's acceptance, by id
     bit armed;
 
     // REQUEST ACCOUNTING
@@ -327,7 +327,7 @@ package spc_ref_model_pkg;
     function void clear_core();
       queue.delete();
       write_scheduled = 0;
-      head_refusals = 0;
+      accept_edge.delete();
       foreach (store[s]) store[s] = '0;
       request_complete.delete();
       requests.delete();
@@ -537,9 +537,10 @@ package spc_ref_model_pkg;
       entry = pending[0];
       if (revision_b) begin
         bit named = 0;
+        int accepted_at = entry.id < 0 ? edge_now + 1 : accept_edge[entry.id];
         for (int p = 0; p < 3; p++)
           if (proposed.lookup_valid[p] && proposed.lookup_slot[p][3:0] == entry.slot[3:0]) named = 1;
-        if (named && pending.size() < 6 && (head_now ? 0 : head_refusals) < 4) return 0;
+        if (named && pending.size() < 6 && edge_now + 2 < accepted_at + 5) return 0;
       end
       return 1;
     endfunction
@@ -642,7 +643,7 @@ package spc_ref_model_pkg;
           parity_words_written++;
         end
         store[head.slot] = word;
-        head_refusals = 0;
+        accept_edge.delete(head.id);
         if (head.op == 0) request_complete[head.id] = 1;
         else pending_matches.push_back('{edge_index: edge_index + 3, entry: head});
       end
@@ -790,6 +791,7 @@ package spc_ref_model_pkg;
           outstanding_invalidates[in.walker_slot]++;
         end
         queue.push_back(entry);
+        accept_edge[next_request_id] = edge_index;
         requests[next_request_id] = entry;
         next_request_id++;
         owed++;
@@ -811,8 +813,8 @@ package spc_ref_model_pkg;
             bit named = 0;
             for (int p = 0; p < 3; p++)
               if (lookup_live[p] && in.lookup_slot[p][3:0] == queue[0].slot[3:0]) named = 1;
-            head_grant = !named || queue.size() >= 6 || head_refusals >= 4;
-            if (!head_grant) head_refusals++;
+            // A write that has waited four cycles since its acceptance no longer yields.
+            head_grant = !named || queue.size() >= 6 || edge_index + 1 >= accept_edge[queue[0].id] + 5;
           end
           write_scheduled = head_grant;
           if (head_grant) head_bank = queue[0].slot[3:0];

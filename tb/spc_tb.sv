@@ -1693,6 +1693,28 @@ module spc_tb;
       wait_walker_idle();
       for (int i = 0; i < 10; i++) directed_invalidate(slot_in_bank(9 + round, 240 + i), 32'hffff_ffff);
     end
+
+    // two fills of one bank back to back while a lookup names the bank in every cycle: each
+    // waits at most four cycles from its acceptance, also behind the other, so a fill presented
+    // in cycle c is acknowledged by cycle c + 7 (c + 3 in the base)
+    for (int round = 0; round < 2; round++) begin
+      bit [11:0] first = slot_in_bank(13 + round, 244);
+      bit [11:0] second = slot_in_bank(13 + round, 245);
+      wait_walker_idle();
+      script_clear();
+      script_walker(1, 0, first, 32'hffff_ffff);
+      script_walker(2, 0, second, 32'hffff_ffff);
+      for (int i = 0; i < 16; i++) script_lookup(i, i % 3, slot_in_bank(13 + round, 248 + i % 4), 0, PROBE_SB + i % 3);
+      script_reserve(24);
+      script_play(base);
+      wait_walker_idle();
+      require(ack_cycle(base + 1) >= 0 && ack_cycle(base + 1) <= base + 1 + (revision_b ? 7 : 3), "a lone fill waits at most four cycles");
+      require(ack_cycle(base + 2) >= 0 && ack_cycle(base + 2) <= base + 2 + (revision_b ? 7 : 3),
+              "a fill queued behind another waits at most four cycles from its acceptance");
+      directed_invalidate(first, 32'hffff_ffff);
+      directed_invalidate(second, 32'hffff_ffff);
+      drain_directed_entries();
+    end
     require(result_counts[CODE_PERMIT] > 10 && result_counts[CODE_MISS] > 10, "bypass lookups saw both words");
     finish_run(3000);
   endtask
