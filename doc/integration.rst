@@ -22,7 +22,7 @@ Store buffer rules
 ------------------
 
 * A store is looked up on one pipe with its own ``sb_id``, which must be below ``SHADOW_ENTRIES``. A replayed lookup may be sent again at any time.
-* A store may be committed only after it got PERMIT, and is committed exactly once, by one commit event.
+* A store may be committed from the cycle in which its PERMIT result is seen, and is committed exactly once, by one commit event.
 * A store whose bit of ``replay_mask`` is high must not be committed in any later cycle. It may still be committed in the very cycle in which its flag is shown. The store buffer ignores a flag for a store that it has committed, and for an entry whose store is not waiting for commit.
 * Each entry is reported on ``drain_valid`` when it is freed, committed or not. A new store may be looked up in that entry from the cycle after the drain is presented.
 

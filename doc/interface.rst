@@ -227,7 +227,7 @@ The arbitration for lookups with edge 1 at *t+1* is made in cycle *t+1*, for rea
 * While the clear runs, no lookup is granted.
 * In this revision the queue's head is always granted when the queue holds an entry and the clear is not running. Every lookup to the head's bank then returns REPLAY.
 * Otherwise, in each bank *b* that has lookups, bank *b* keeps a rotating pointer *p(b)* in {0, 1, 2}, reset to 0. The winning port is the first port in the order *p(b)*, *p(b)+1*, *p(b)+2* (modulo 3) that has a lookup to bank *b*. Every lookup in the bank that names the winner's slot is granted, so lookups to one slot share one read. Lookups in the bank to any other slot return REPLAY.
-* When at least one lookup to bank *b* returned REPLAY because of another lookup, *p(b)* becomes the winner plus one, modulo 3. Otherwise *p(b)* is unchanged. A refusal because of the walker write does not move the pointer.
+* When at least one lookup to bank *b* returned REPLAY because of another lookup, *p(b)* becomes the winner plus one, modulo 3. Otherwise *p(b)* is unchanged. A refusal because of the walker write does not move the pointer. *p(b)* is updated at edge *t+2* and used by the arbitration of the next cycle.
 
 With no two different slots in one bank and no walker write to a bank that is looked up, all three lookups are granted every cycle.
 
@@ -241,7 +241,7 @@ Walker port and write queue
 
 A request is accepted at an edge where ``walker_req_valid`` and ``walker_req_ready`` are both high. It enters the write queue of eight entries at that edge. The queue writes its head into the slot store one entry a cycle, at the first edge after acceptance at which the head is granted, and frees the entry at that edge. A fill writes ``{parity, 1, vector}``. An invalidate writes the all-zero word. When parity injection is armed (see `Ring registers`_), the next write of either kind is made with its parity bit inverted, and the arm is spent.
 
-``walker_req_ready`` is a register. It is loaded at each edge with 1 exactly when, after that edge, the queue has a free entry, fewer than 32 accepted requests are still owed an acknowledgment, the core is out of reset and the clear is not running.
+``walker_req_ready`` is a register. It is loaded at each edge with 1 exactly when, after that edge, the queue has a free entry, fewer than 32 accepted requests are still owed an acknowledgment, the core is out of reset and the clear is not running. A request is owed until the edge at which the ``walker_ack_count`` that pays it is loaded. The walker may lower ``walker_req_valid`` or change the request before it is accepted.
 
 Completion and acknowledgment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +272,7 @@ Store events
      - edge *d+2*
      - the entry becomes free, and all its pending and member bits are cleared
 
-A commit of an entry that is not uncommitted is ignored and counted as a protocol error. A PERMIT for an ``sb_id`` of N or above allocates nothing and is counted as a protocol error. A drain of a free entry is ignored. When an allocation and a drain name one entry at one edge, the allocation wins. When a commit and a drain of one entry are applied at one edge, the drain wins and the entry is freed. When two commit events in one cycle name one entry, the later events in bit order are counted as protocol errors. A commit of an ``sb_id`` of N or above is a protocol error, and a drain of one is ignored. When two permitted lookups name one entry at one edge, the lower port number wins.
+A commit of an entry that is not uncommitted is ignored and counted as a protocol error. A PERMIT for an ``sb_id`` of N or above allocates nothing and is counted as a protocol error. A drain of a free entry is ignored. When an allocation and a drain name one entry at one edge, the allocation wins. When a commit and a drain of one entry are applied at one edge, the drain wins and the entry is freed, and no protocol error is counted. When two commit events in one cycle name one entry, the later events in bit order are counted as protocol errors. A commit of an ``sb_id`` of N or above is a protocol error, and a drain of one is ignored. When two permitted lookups name one entry at one edge, the lower port number wins.
 
 Invalidation match
 ~~~~~~~~~~~~~~~~~~
@@ -317,7 +317,7 @@ Both resets are asynchronous, active low, and synchronized inside the block by t
 Start of transfers
 ~~~~~~~~~~~~~~~~~~
 
-If a reset input rises between edges *n − 1* and *n* of its clock, the domain accepts transfers from edge *n + 3* (the fourth edge) on. A lookup or ring flit presented in the cycle before that edge is accepted. Transfers presented while the domain is in reset, or before the fourth edge, may be dropped, and none is accepted while the reset input is low. A dropped lookup gets no result, and a dropped commit or drain has no effect.
+If a reset input rises between edges *n − 1* and *n* of its clock, the domain accepts transfers from edge *n + 3* (the fourth edge) on. A lookup or ring flit presented in the cycle before that edge is accepted. Transfers presented while the domain is in reset, or before the fourth edge, may be dropped. Transfers made before the synchronized reset acts (the third edge after the fall of the reset input) are discarded by it: a lookup gets no result, a walker request is not acknowledged, a commit or drain is cleared with the shadow, and an answered CONFIG write may not reach the core copy. None is accepted after that while the domain is in reset. A dropped lookup gets no result, and a dropped commit or drain has no effect.
 
 While ``rst_n`` is low, ``result*_valid``, ``replay_valid``, ``replay_mask``, ``walker_req_ready``, ``walker_ack_valid`` and ``walker_ack_count`` are 0 from the third edge after the fall on, because the reset synchronizer delays the assertion as well. While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 likewise.
 
@@ -384,7 +384,7 @@ Ring registers
 
 Writes to read-only and unused addresses are ignored, and unused addresses read as 0.
 
-The core keeps a copy of CONFIG. A write to CONFIG is sent to the core by a request and acknowledge handshake, and reaches the core copy within 12 ``ring_clk`` periods of the write's response. The ring also sends the full register when it sees the core's configuration-valid flag low (after a core reset), and once after every ring reset (finding R7 and the second review's third case). No other transfer is made, and writes that come closer together than one transfer can be merged (see `Configuration transfers`_).
+The core keeps a copy of CONFIG. A write to CONFIG is sent to the core by a request and acknowledge handshake, and reaches the core copy within 12 ``ring_clk`` periods of the write's response. A ring reset that acts at or before the edge at which the write's transfer would start cuts it, and the core copy keeps its earlier value until the resend. The ring also sends the full register when it sees the core's configuration-valid flag low (after a core reset), and once after every ring reset (finding R7 and the second review's third case). No other transfer is made, and writes that come closer together than one transfer can be merged (see `Configuration transfers`_).
 
 * INJECT_ARM: when the core copy of this bit goes from 0 to 1, injection is armed. The next walker write is made with inverted parity and disarms it. A core copy that goes back to 0 disarms it too. After a core reset with INJECT_ARM at 1 in the ring, the resent configuration arms injection again.
 * COUNT_CLEAR: while the core copy is 1, both error counters are held at 0.
