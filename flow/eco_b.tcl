@@ -203,17 +203,22 @@ proc gate {type name inputs {output ""}} {
   return $output
 }
 
-# HEAD REFUSALS
-# Three spare scan flops hold the count. SDFHx1 has only QN, so the logic
-# reads each bit inverted (refused_n) and the flop's D takes the true next
-# value. Scan input, enable and QN keep their chain connections.
-set refusal_flops [lrange $flops 0 2]
-set refused_n {}
-foreach flop $refusal_flops {
-  free_spare $flop
-  lappend refused_n [pin_net $flop QN]
+# ACCEPTANCE HISTORY
+# The region's four spare scan flops hold the queue count's low bit less the
+# grant (count_parity) and the acceptances at the three edges before the
+# last (accepted 0 to 2). SDFHx1 has only QN, so the logic reads each bit
+# inverted and the flop's D takes the true next value. Scan input, enable
+# and QN keep their chain connections.
+if {[llength $flops] < 4} {
+  error "the region has [llength $flops] spare flops, the acceptance history needs 4"
 }
-lassign $refused_n q0 q1 q2
+set history_flops [lrange $flops 0 3]
+set history_n {}
+foreach flop $history_flops {
+  free_spare $flop
+  lappend history_n [pin_net $flop QN]
+}
+lassign $history_n parity_n accepted_0_n accepted_1_n accepted_2_n
 
 # A bank whose read gate takes its request terms apart gets their AND.
 foreach bank $missing {
@@ -224,7 +229,8 @@ foreach bank $missing {
 # GRANT
 # The old AND of queue count and clearing stays as head_pending. The lookup
 # side arrives last, so the bank match takes two gates into the final OA31,
-# and the yield's early terms (queue depth, refusals) join at the second.
+# and the yield's early term (the queue count against the recent
+# acceptances) joins at the second.
 # The final gate is built twice: one drives the write queue alone, since its
 # path on into the entries is the longest, and one the arbiter's own loads.
 set pending [odb::dbNet_create $block eco_b_head_pending_net]
@@ -242,10 +248,42 @@ for {set pair 0} {$pair < 8} {incr pair} {
     B1 [lindex $head_match $high] B2 [lindex $no_request $high]]]
 }
 
+# The head must yield when the acceptances of the last four edges are at
+# least the queue count, that is when no queued entry has waited four
+# cycles. Then the count is at most four, so the six-entry term needs no
+# gate of its own. The acceptance at the last edge (now) comes from the
+# count's low bit and arrives last, so the compare is split on it:
+# must_yield = yield_old | (now & yield_new), where yield_old compares the
+# count with the three earlier acceptances and yield_new with one more.
+# Both are the mapping that ABC gives for these two compares in the x1
+# cells, on the flops' QN (nodes n01 to n12 are ABC's); the ECO's
+# equivalence check proves the whole grant against the patched RTL. now
+# reads the count's low bit ahead of the base's inverter where there is one.
 lassign $queue_count count_0 count_1 count_2 count_3
-set refused_2 [gate INVx1 refused_2 [list A $q2]]
-set refused_4 [gate AND3x1 refused_4 [list A $refused_2 B $q1 C $q0]]
-set must_yield [gate AOI211x1 must_yield [list A1 $count_2 A2 $count_1 B $count_3 C $refused_4]]
+set count_0_driver [driver $count_0]
+if {$count_0_driver ne "" && [family [$count_0_driver getInst]] eq "INV"} {
+  set count_0_n [pin_net [$count_0_driver getInst] A]
+} else {
+  set count_0_n [gate INVx1 count_0_n [list A $count_0]]
+}
+set now [gate XOR2x1 accepted_now [list A $count_0_n B $parity_n]]
+set now_n [gate XNOR2x1 accepted_now_n [list A $count_0_n B $parity_n]]
+set n01 [gate NOR2x1 recent_01 [list A $accepted_2_n B $accepted_0_n]]
+set n02 [gate OR3x1 recent_02 [list A $accepted_2_n B $accepted_0_n C $accepted_1_n]]
+set n03 [gate AO21x1 recent_03 [list A1 $count_2 A2 $n02 B $count_3]]
+set n04 [gate NAND3x1 recent_04 [list A $accepted_2_n B $accepted_0_n C $accepted_1_n]]
+set n05 [gate NAND2x1 recent_05 [list A $n02 B $n04]]
+set n06 [gate AOI21x1 recent_06 [list A1 $accepted_2_n A2 $accepted_0_n B $accepted_1_n]]
+set n07 [gate OAI21x1 recent_07 [list A1 $n01 A2 $n06 B $n02]]
+set count_1_n [gate INVx1 count_1_n [list A $count_1]]
+set n08 [gate NOR2x1 recent_08 [list A $count_2 B $n02]]
+set n09 [gate AND3x1 recent_09 [list A $count_1_n B $n02 C $n04]]
+set n10 [gate NOR2x1 recent_10 [list A $n08 B $n09]]
+set n11 [gate AO32x1 recent_11 [list A1 $count_0 A2 $n04 A3 $n07 B1 $n05 B2 $count_1]]
+set yield_new [gate AOI21x1 yield_new [list A1 $n10 A2 $n11 B $n03]]
+set n12 [gate AO221x1 recent_12 [list A1 $count_1 A2 $n05 B1 $n07 B2 $n04 C $count_0]]
+set yield_old [gate AOI21x1 yield_old [list A1 $n10 A2 $n12 B $n03]]
+set must_yield [gate AO21x1 must_yield [list A1 $now A2 $yield_new B $yield_old]]
 
 set yield_0 [gate NAND3x1 yield_off_0 [list A [lindex $pairs 0] B [lindex $pairs 1] C [lindex $pairs 2]]]
 set yield_1 [gate NAND3x1 yield_off_1 [list A [lindex $pairs 3] B [lindex $pairs 4] C [lindex $pairs 5]]]
@@ -349,18 +387,13 @@ foreach iterm $blocked_loads {
 lappend touched {*}$blocked_nets
 puts "eco: [llength $blocked_loads] blocked terms moved from [$queue_source getName] and its buffers to the grant"
 
-# REFUSAL COUNTER
-# Cleared by reset or a grant, counts up while the head is pending.
-set pending_n [gate INVx1 pending_n [list A $pending]]
-set keep [gate NOR2x1 refusals_keep [list A $reset B $arbiter_grant]]
-set clear [gate INVx1 refusals_clear [list A $keep]]
-set carry_1 [gate NOR2x1 refusals_carry_1 [list A $pending_n B $q0]]
-set carry_2 [gate NOR3x1 refusals_carry_2 [list A $pending_n B $q0 C $q1]]
-set sum_0 [gate XOR2x1 refusals_sum_0 [list A $q0 B $pending]]
-set sum_1 [gate XOR2x1 refusals_sum_1 [list A $q1 B $carry_1]]
-set sum_2 [gate XOR2x1 refusals_sum_2 [list A $q2 B $carry_2]]
-foreach sum [list $sum_0 $sum_1 $sum_2] flop $refusal_flops index {0 1 2} {
-  gate NOR2x1 refusals_next_$index [list A $sum B $clear] [set next [odb::dbNet_create $block eco_b_refusals_next_${index}_net]]
+# HISTORY UPDATE
+# At each edge, with reset clearing all four: count_parity takes the count's
+# low bit less the grant, and the acceptances shift by one edge, the newest
+# being the low bit against count_parity.
+set parity_next_n [gate XOR2x1 parity_next_n [list A $count_0_n B $arbiter_grant]]
+foreach name {parity accepted_0 accepted_1 accepted_2} source_n [list $parity_next_n $now_n $accepted_0_n $accepted_1_n] flop $history_flops {
+  gate NOR2x1 ${name}_next [list A $source_n B $reset] [set next [odb::dbNet_create $block eco_b_${name}_next_net]]
   [$flop findITerm D] connect $next
 }
 
