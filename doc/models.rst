@@ -150,7 +150,7 @@ Running
 Results
 -------
 
-Times are wall-clock seconds of the verifier alone on an AMD EPYC host, with rumur 2025.02.02 and gcc 12.4, on four threads for the runs that should pass and one for those that should fail. A full ``make -C model`` takes about ten and a half minutes, generation and compilation included.
+Times are wall-clock seconds of the verifier alone on an AMD EPYC host, with rumur 2025.02.02 and gcc 12.4, on four threads for the runs that should pass and one for those that should fail. A full ``make -C model`` takes about ten and a half minutes, generation and compilation included. The head-yield row is from a whole ``make -C model`` run after the B rule counted each write's wait from its acceptance, beside layout jobs; every other run gave the result and state count of its row again.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ Times are wall-clock seconds of the verifier alone on an AMD EPYC host, with rum
      - pass
      - pass
      - 2,198,904
-     - 113.7
+     - 121.2
    * - ``pipeline-window-2``
      - R = 2
      - fail

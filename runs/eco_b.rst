@@ -1,7 +1,7 @@
 B revision layout ECO
 =====================
 
-The B revision's write grant yields to lookups of the head's bank unless the queue holds six or more entries or the head has been refused four times. Its layout is a functional ECO on the routed base database, inside the bank-arbitration region, with the base's clock tree left as it is. This record is of the run on the rebuilt base of the release (flow 5bbb12d, ECO at 2640b57), from a fresh clone, followed by the whole sign-off run of ``signoff/spc_b.toml``.
+This record is of the B ECO up to commit dc053fe, whose arbiter counted only the refusals of the present head; runs/eco_b_wait.rst records the ECO that counts each write's wait from its acceptance, which replaced it. In the ECO recorded here, the B revision's write grant yields to lookups of the head's bank unless the queue holds six or more entries or the head has been refused four times. Its layout is a functional ECO on the routed base database, inside the bank-arbitration region, with the base's clock tree left as it is. This record is of the run on the rebuilt base of the release (flow 5bbb12d, ECO at 2640b57), from a fresh clone, followed by the whole sign-off run of ``signoff/spc_b.toml``.
 
 Commands::
 
