@@ -99,7 +99,7 @@ wire length                     349,980 um            350,244 um
 Pictures
 --------
 
-The region is outlined, and spares and new cells are marked in green, on the routed base and on the routed B layout (``make image-eco``).
+The region is outlined, and spares and new cells are marked in green, on the routed base and on the routed B layout (``make image-eco``). ``make image-eco`` has since redrawn the B picture from the ECO of runs/eco_b_wait.rst; the base picture came out byte for byte as before.
 
 .. image:: eco_b_region_base.png
 

@@ -122,3 +122,12 @@ SRAM clock lead at SS          74.8 to 90.5 ps     68.3 to 86.4 ps     81.5 to 9
 Figures in brackets are release 1.2's for the same level with the refusal count. The clock figures and leakage come from ``flow/clock_report.tcl`` and ``scripts/leakage.tcl``, the scripts of ``make clock-report`` and ``make leakage``, on each B database with the parasitics of its sign-off run; the clock pin slew at TT is 23.9 and 36.2 ps (release), 29.4 and 45.3 ps (compact) and 20.0 and 36.1 ps (fast) at the registers and SRAMs. In each level the control mutant that survives is the write queue's queue-full term (90), which no input reaches.
 
 Own checks on each B level: scan shift through the 17 chains of the routed netlist (``SCAN PASS 4438 bits checked over 17 chains``), the Vt mix against 28%, floorplan and scan targets on the routed database, the timing models against the flat routed block at SS, TT and FF (``make check-views-b``), and the pin order of the B views equal to the base's (``make views-all``). All passed on all three. The four-state reset check on the B RTL: ``XPROP PASS 3600 checks``, and its self-test rejected its three bad inputs.
+
+Pictures
+--------
+
+``make image-eco`` for the release and the fast grade drew the bank-arbitration region of each base and of its B layout from the working build's DEFs, spares and new cells in green. Both base pictures came out byte for byte as those committed from release 1.2's run; the two B pictures are new.
+
+.. image:: eco_b_region_eco.png
+
+.. image:: spc_fast_eco_b_region_eco.png
