@@ -58,8 +58,7 @@ Closed:
 - The compact outline: budget from the release's regions and channel tracks, outline on the 3.672m x 2.16m um grid at m = 49, first global route without overflow (runs/compact_floorplan.rst), register skew 29.9 ps at SS with the SRAM lead kept by two root buffers (runs/compact_clock.rst), and the routed setup repaired by Vt on the extracted wires (runs/release_1_1.rst).
 - Release 1.1: one clean-clone `make signoff` of 49795a9 built and signed off all four levels, with `--release` on each (runs/release_1_1.rst), and `make model` passed at that commit. All four levels pass the whole sign-off run, and the release's two pass their record check unchanged. The compact die is 19,043.6 um2 at 1.7000 to 1 with every pin group on its edge, its register skew 29.9 ps at SS, and its B ECO adds 17 cells inside the bank-arbitration region. The own checks pass on each: scan shift through all 17 chains, the four-state reset check (RTL, shared by both outlines), the Vt mix, the floorplan and scan targets with each outline's figures, the power feed points on each grid's M9 straps, the stage check's stop on a tightened bound, the timing models against the flat block, and each check's rejection of a bad input.
 - The fast grade's slew at its cause: a 20% slew margin on the global route, derived from extracted against estimated slew on the second base, with repair rounds on the last global route; the third base reads no pin within 256 ps at global route and 291.8 ps at most after extraction, so the routed slew repair did not fire. The reset bypass is timed at its shift bound in the repair sessions (174 setup endpoints to repair at the clock tree against 487). `spc_fast` and `spc_fast_b` pass the whole sign-off run at 1.000 ns, and their own checks pass (runs/fast_layout.rst).
-- Release 1.2: one clean-clone `make signoff` of 0c85a67 built and signed off all six levels, the release's two with `--release`, the compact and fast levels with `--record` and then `signoff run --release` (runs/release_1_2.rst). The four levels of release 1.1 came out with release 1.1's figures, and the fast levels with those of their working build. All 42 own checks passed, the three layouts' own checks for each grade at its own period and bounds. Each B ECO's edit route ran in a session of its own (flow/route_session.tcl) and ended with no marker; none met DRT-1231.
-
+- Release 1.2 (its B levels superseded, above): one clean-clone `make signoff` of 0c85a67 built and signed off all six levels, the release's two with `--release`, the compact and fast levels with `--record` and then `signoff run --release` (runs/release_1_2.rst). The four levels of release 1.1 came out with release 1.1's figures, and the fast levels with those of their working build. All 42 own checks passed, the three layouts' own checks for each grade at its own period and bounds. Each B ECO's edit route ran in a session of its own (flow/route_session.tcl) and ended with no marker; none met DRT-1231.
 - The four-state reset check reads every bit of each control output at the RTL's width (`SHADOW_ENTRIES`) and fails on an Icarus port-width warning (runs/xprop_width.rst). Before that commit it read 112 of the 128 replay flags, so the four-state check that releases 1.0 to 1.2 count as passed did not cover flags 112 to 127. At the mended bench it passed on both revisions' RTL (3,600 checks each), and its self-test rejected a skipped reset, an unknown flag 120 and a bench 16 entries short.
 
 Open:
