@@ -80,7 +80,7 @@ The release's shift-mode setup at SS on the ECO check reads +28.1 ps against +36
 Runs
 ----
 
-The three bases were rebuilt from RTL in the working build (build/ a link under /var/cache), with the base flow of dc053fe, which the B change does not touch. The base grant on placement estimates came out as in release 1.2 on each base (+103.6, +102.8 and +87.9 ps at SS); the bases' other stage lines were not compared with release 1.2's. Twice the kernel stopped a router for memory because more than two routes ran with other jobs beside them: the release's ECO edit route (18.5 GB, with the compact ECO's route and the fast base's global route beside it) and the fast base's detailed route (20.3 GB, beside the release's ECO edit route and sign-off jobs). Each was run again from its saved inputs, one route at a time beside another.
+The three bases were rebuilt from RTL in the working build (build/ a link under /var/cache), with the base flow of dc053fe, which the B change does not touch. The base grant on placement estimates came out as in release 1.2 on each base (+103.6, +102.8 and +87.9 ps at SS); the bases' other stage lines were not compared with release 1.2's. Each base level's whole sign-off run in the working build (``signoff run signoff/LEVEL.toml -j 5``, without ``--record``, so its record check compared it with runs/signoff.csv) ended ``SIGNOFF PASS`` with 29 passed for ``spc``, ``spc_compact`` and ``spc_fast``, with the bench and model that hold the new rule, and each of its 16 recorded figures equals release 1.2's to the file's rounding. Twice the kernel stopped a router for memory because more than two routes ran with other jobs beside them: the release's ECO edit route (18.5 GB, with the compact ECO's route and the fast base's global route beside it) and the fast base's detailed route (20.3 GB, beside the release's ECO edit route and sign-off jobs). Each was run again from its saved inputs, one route at a time beside another.
 
 Sign-off
 --------

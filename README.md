@@ -54,7 +54,7 @@ Closed:
 - Constraints for `func` and `shift`, and the flow from RTL to a routed, filled GDS at full size for both outlines. From the clock tree on, every stage is timed in both modes at SS and FF and stops on negative slack in either (runs/mode_check.rst).
 - Hold repair at its cause (runs/hold_repair.rst), and the walker path's 15 ps between flows 41067bd and 5bbb12d traced to an over-repair in the old flow against a port budget counted from a register 14 ps late (runs/walker_path.rst). The current flow needs no change for it.
 - The B revision as a scripted ECO on each routed base (`make eco`), proved equivalent to the patched RTL's synthesis and to the patched RTL. Each write's wait is counted from its acceptance (runs/eco_b_wait.rst); the ECO of releases 1.0 to 1.2, which counted only the head's refusals, is recorded in runs/eco_b.rst and runs at commit dc053fe.
-- The B levels with that rule, in the working build (ECO of a384c11, sign-off configurations of 0afc8d8): `spc_b`, `spc_compact_b` and `spc_fast_b` each SIGNOFF PASS with `--record` (runs/signoff.csv holds their figures), and their own checks pass: scan shift through the 17 chains, the Vt mix, floorplan and scan targets, the timing models against the routed block, and the four-state reset check on the B RTL. `make model` passed whole with the pipeline model's wait counted from acceptance: all eleven runs gave their expected result.
+- The B levels with that rule, in the working build (ECO of a384c11, sign-off configurations of 0afc8d8): `spc_b`, `spc_compact_b` and `spc_fast_b` each SIGNOFF PASS with `--record` (runs/signoff.csv holds their figures), and their own checks pass: scan shift through the 17 chains, the Vt mix, floorplan and scan targets, the timing models against the routed block, and the four-state reset check on the B RTL. `make model` passed whole with the pipeline model's wait counted from acceptance: all eleven runs gave their expected result. The rebuilt bases' sign-off runs in the same build, with the bench and model that hold the rule, passed their record check against release 1.2's figures (SIGNOFF PASS, 29 passed each).
 - The compact outline: budget from the release's regions and channel tracks, outline on the 3.672m x 2.16m um grid at m = 49, first global route without overflow (runs/compact_floorplan.rst), register skew 29.9 ps at SS with the SRAM lead kept by two root buffers (runs/compact_clock.rst), and the routed setup repaired by Vt on the extracted wires (runs/release_1_1.rst).
 - Release 1.1: one clean-clone `make signoff` of 49795a9 built and signed off all four levels, with `--release` on each (runs/release_1_1.rst), and `make model` passed at that commit. All four levels pass the whole sign-off run, and the release's two pass their record check unchanged. The compact die is 19,043.6 um2 at 1.7000 to 1 with every pin group on its edge, its register skew 29.9 ps at SS, and its B ECO adds 17 cells inside the bank-arbitration region. The own checks pass on each: scan shift through all 17 chains, the four-state reset check (RTL, shared by both outlines), the Vt mix, the floorplan and scan targets with each outline's figures, the power feed points on each grid's M9 straps, the stage check's stop on a tightened bound, the timing models against the flat block, and each check's rejection of a bad input.
 - The fast grade's slew at its cause: a 20% slew margin on the global route, derived from extracted against estimated slew on the second base, with repair rounds on the last global route; the third base reads no pin within 256 ps at global route and 291.8 ps at most after extraction, so the routed slew repair did not fire. The reset bypass is timed at its shift bound in the repair sessions (174 setup endpoints to repair at the clock tree against 487). `spc_fast` and `spc_fast_b` pass the whole sign-off run at 1.000 ns, and their own checks pass (runs/fast_layout.rst).
