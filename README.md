@@ -62,7 +62,7 @@ Closed:
 - The four-state reset check reads every bit of each control output at the RTL's width (`SHADOW_ENTRIES`) and fails on an Icarus port-width warning (runs/xprop_width.rst). Before that commit it read 112 of the 128 replay flags, so the four-state check that releases 1.0 to 1.2 count as passed did not cover flags 112 to 127. At the mended bench it passed on both revisions' RTL (3,600 checks each), and its self-test rejected a skipped reset, an unknown flag 120 and a bench 16 entries short.
 
 Open:
-- CI's time with the fast grade's lane: a clean-clone `CI=true HOME=<empty> .ci/run` of a384c11 passed 16 of 16 in 1,214 s (20 min 14 s) beside the fast B ECO's route. On an otherwise idle machine it is within the 20-minute aim: a clean-clone `CI=true HOME=<empty> .ci/run` of 2658a9d passed 16 of 16 in 962 s (16 min 2 s), and the CI run of 815c96d when it landed passed in 1,018 s. Two clean-clone runs beside sign-off runs took 20 min 27 s (ccea947) and 20 min 41 s (3ac3cd1), so CI beside heavy jobs can run past the aim.
+- CI's time with the fast grade's lane: a clean-clone `CI=true HOME=<empty> .ci/run` of a9860a8 on the otherwise idle machine passed 16 of 16 in 858 s (14 min 18 s), and one of a384c11 beside the fast B ECO's route in 1,214 s (20 min 14 s). Earlier, on an otherwise idle machine: a clean-clone `CI=true HOME=<empty> .ci/run` of 2658a9d passed 16 of 16 in 962 s (16 min 2 s), and the CI run of 815c96d when it landed passed in 1,018 s. Two clean-clone runs beside sign-off runs took 20 min 27 s (ccea947) and 20 min 41 s (3ac3cd1), so CI beside heavy jobs can run past the aim.
 - Release 1.3: the one clean-clone `make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1` that rebuilds all six levels with the B rule of a181354, and the release runs that follow it in the same script, have not been made (about five and a half hours). Until then the B levels are signed off in the working build only, without `--release`.
 
 Known weaknesses:
