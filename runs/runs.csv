@@ -33,3 +33,4 @@ fast_eco3_vt,2026-12-24,"d3550eb (Vt step outside the region), make CONFIG=spc_f
 fast_eco3,2026-12-24,"14c7c51, make CONFIG=spc_fast eco, then signoff run --record","6_final of spc_fast_b; SIGNOFF PASS (29 passed); own checks pass",+13.8 (sign-off func at SS; +41.4 shift),0,+7.7 (sign-off at FF),0,0 router markers,5792 cells + 6001 SRAM
 release_1_2,2026-12-24,"0c85a67, fresh clone, one uninterrupted make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1 (5 h 18 min)","6_final, B ECO and views of the three layouts; full sign-off of the six levels (SIGNOFF PASS each: spc and spc_b with --release, record 18 of 18 each; the compact and fast levels with --record, then --release PASS each); 42 of 42 own checks; figures identical to release 1.1 and to the fast working build except one drawn control mutant; no edit route met DRT-1231",+19.4 spc / +19.2 spc_b / +13.0 spc_compact / +12.5 spc_compact_b / +22.5 spc_fast / +13.8 spc_fast_b (sign-off func at SS),0,+8.4 / +8.3 / +7.0 / +6.4 / +8.0 / +7.7 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass on each",5775 / 5780 / 5800 / 5804 / 5789 / 5792 cells + 6001 SRAM
 b_wait_working,2026-12-25,"a384c11 (patch a181354, ECO a384c11) in the working build: the three bases rebuilt from RTL, make CONFIG=... eco views-all, then signoff run --record of each B level (spc_fast_b's configuration of 0afc8d8)","6_final of spc_b, spc_compact_b and spc_fast_b with the wait counted from acceptance; SIGNOFF PASS each (29 passed; spc_fast_b's first run failed frozen on two spares moved inside the region); own checks pass; no edit route met DRT-1231",+19.0 spc_b / +11.5 spc_compact_b / +14.3 spc_fast_b (sign-off func at SS),0,+8.3 / +6.4 / +7.7 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass on each",5781 / 5805 / 5793 cells + 6001 SRAM
+release_1_3,2026-12-25,"7e254f0, fresh clone, one uninterrupted make signoff SIGNOFF_FLAGS=--record SIGNOFF_RELEASE=1 (4 h 23 min)","6_final, B ECO (wait counted from acceptance) and views of the three layouts; full sign-off of the six levels (SIGNOFF PASS each: spc and spc_b with --release, record 18 of 18 each; the compact and fast levels with --record, then --release PASS each, record 18 of 18); 42 of 42 own checks; every figure equal to the working build's runs except the RTL simulator's run time; no edit route met DRT-1231",+19.4 spc / +19.0 spc_b / +13.0 spc_compact / +11.5 spc_compact_b / +22.5 spc_fast / +14.3 spc_fast_b (sign-off func at SS),0,+8.4 / +8.3 / +7.0 / +6.4 / +8.0 / +7.7 (sign-off at FF),0,"0 router markers; signoff drc, lvs and routing pass on each",5775 / 5781 / 5800 / 5805 / 5789 / 5793 cells + 6001 SRAM
