@@ -183,7 +183,7 @@ All 42 passed in the same ``make signoff`` (``build/signoff/summary.txt``): 16 i
 CI
 --
 
-Nothing that CI runs changed after a9860a8, whose clean-clone ``CI=true HOME=<empty folder> .ci/run`` on the otherwise idle machine passed 16 of 16 in 858 s; the commits since then change only the README and the records under runs/.
+Nothing that CI runs changed after a9860a8, whose clean-clone ``CI=true HOME=<empty folder> .ci/run`` on the otherwise idle machine passed 16 of 16 in 858 s; the commits since then change only the README and the records under runs/. A clean-clone run of ab9a7e4, the commit that records this release, passed 16 of 16 in 876 s on the otherwise idle machine, after the release run had ended.
 
 Not run
 -------

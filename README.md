@@ -56,7 +56,7 @@ Closed:
 - The four-state reset check reads every bit of each control output at the RTL's width (`SHADOW_ENTRIES`) and fails on an Icarus port-width warning (runs/xprop_width.rst). The four-state check that releases 1.0 to 1.2 count as passed read 112 of the 128 replay flags.
 
 Open:
-- CI's time against its 20-minute aim: a clean-clone `CI=true HOME=<empty> .ci/run` of a9860a8 on the otherwise idle machine passed 16 of 16 in 858 s (14 min 18 s), and one of a384c11 beside the fast B ECO's route took 1,214 s (20 min 14 s), so CI beside heavy jobs can run past the aim.
+- CI's time against its 20-minute aim: a clean-clone `CI=true HOME=<empty> .ci/run` of ab9a7e4 on the otherwise idle machine passed 16 of 16 in 876 s (14 min 36 s), one of a9860a8 in 858 s, and one of a384c11 beside the fast B ECO's route took 1,214 s (20 min 14 s), so CI beside heavy jobs can run past the aim.
 
 Known weaknesses:
 - Hold at FF is +6.4 ps on `spc_compact_b`, +7.0 ps on `spc_compact`, +7.7 ps on `spc_fast_b` and +8.0 to +8.4 ps on the others, against the 6 ps that the block leaves for a top's flat timing.
